@@ -10,7 +10,7 @@ threads="${THREADS:-8}"
 only="${STEPS:-}"
 logs="$build/signoff/logs"
 
-checks="x-check vt-check scan-map scan-sim-lane scan-sim-top flat-timing floorplan-check shift-ir lane-ir-estimate"
+checks="x-check vt-check scan-map scan-sim-lane scan-sim-top flat-timing floorplan-check placement-check shift-ir lane-ir-estimate"
 all_steps="build signoff-vrf_lane signoff-vrf $checks"
 for name in $only; do
   if [[ " $all_steps " != *" $name "* ]]; then
