@@ -71,9 +71,11 @@ $(LANE)/views/func.sdc: constraints/vrf_lane/func.sdc constraints/vrf_lane/lane.
 	cp constraints/vrf_lane/func.sdc $@
 	sed '/set_driving_cell/d' constraints/vrf_lane/lane.sdc > $(@D)/lane.sdc
 
+$(LANE)/views/lane.sdc: $(LANE)/views/func.sdc
+
 $(eval $(call lane_step,14_abstract_lef,flow/lane/14_abstract_lef.tcl,$(LANE)/final.odb,$(LANE)/vrf_lane.lef))
 $(foreach corner,SS TT FF,$(eval $(call lane_step,14_abstract_$(corner),flow/lane/14_abstract_lib.tcl,\
-  $(LANE)/final.odb $(LANE)/final.spef $(LANE)/views/func.sdc $(COMMON)/asap7.tcl,$(LANE)/vrf_lane_$(corner).lib,\
+  $(LANE)/final.odb $(LANE)/final.spef $(LANE)/views/func.sdc $(LANE)/views/lane.sdc $(COMMON)/asap7.tcl,$(LANE)/vrf_lane_$(corner).lib,\
   CORNER=$(corner))))
 
 $(LANE)/lane_placed.png: $(LANE)/06_detail_place.def flow/lane/picture.tcl
