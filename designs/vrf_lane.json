@@ -62,7 +62,7 @@
       "+test=store_stall",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=both_resets",
+      "+test=both_resets,capture",
       "+test=realloc"
     ]
   },

@@ -6,7 +6,7 @@ BENCH_PERIOD ?= 1.176
 BENCH_JOBS ?= 3
 
 BENCH_RUNS = workload conflict_free rename masked bypass limits lockstep store_stall \
-             load_miss core_reset axi_reset both_resets realloc
+             load_miss core_reset axi_reset both_resets capture realloc
 
 # the RTL as the simulator reads it, package first; kit cells from the platform at run time
 BENCH_RTL ?= rtl/common/vrf_pkg.sv \

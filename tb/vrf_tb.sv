@@ -93,7 +93,7 @@ module vrf_tb;
 
   // clocks
   real period_ns;
-  bit scan_running;
+  int scan_rounds;
 
   initial begin
     period_ns = 1.176;
@@ -105,14 +105,19 @@ module vrf_tb;
     end
   end
 
+  // Shift runs in whole rounds of four scan_clk periods. Only then does the top's phase clock
+  // rest low, and a later capture with scan_clk held low gives the top no extra edge.
   initial begin
     scan_clk = 0;
     forever begin
-      wait (scan_running);
-      #2.5;
-      scan_clk = 1;
-      #2.5;
-      scan_clk = 0;
+      wait (scan_rounds > 0);
+      repeat (4) begin
+        #2.5;
+        scan_clk = 1;
+        #2.5;
+        scan_clk = 0;
+      end
+      scan_rounds--;
     end
   end
 
@@ -169,6 +174,12 @@ module vrf_tb;
   // junk on core inputs while the core is in reset
   bit reset_junk;
 
+  // capture in mid-traffic
+  bit clock_held;
+  logic phase_seen;
+  int top_pulses;
+  event ticked;
+
   // ------------------------------------------------------------------
   // per-cycle engine
 
@@ -209,8 +220,9 @@ module vrf_tb;
       both_high++;
       both_low = 0;
     end
-    // nothing is judged in test mode, nor until both resets have acted after it
-    if (test_mode !== 1'b0 || scan_en !== 1'b0) begin
+    // Nothing is judged in test mode, nor until both resets have acted after it. A capture in
+    // mid-traffic is the exception, because the bench pauses with the block.
+    if ((test_mode !== 1'b0 || scan_en !== 1'b0) && !clock_held) begin
       judged = 0;
       both_low = 0;
     end else if (both_low >= 8)
@@ -513,23 +525,34 @@ module vrf_tb;
 
   // The engine runs at every falling edge of clk: outputs are settled there, and inputs driven
   // there are sampled at the next rising edge. The run tasks wait on its event.
+  // While the block's clocks are held for a capture, the engine runs only after a rising edge
+  // that reached the top, which axi_phase shows by toggling. Every other cycle is skipped, so
+  // the models, the cycle count and the inputs stand still with the block.
   event stepped;
 
   always @(negedge clk) begin
-    cycle++;
-    if (cycle > MAX_CYCLES) begin
-      fail("watchdog", $sformatf("run still going after %0d cycles", MAX_CYCLES));
-      finish_run();
-    end
-    engine();
-    ->stepped;
-    #(period_ns / 8.0);
-    if (judged && core_low == 0 && disp_ready !== ready_sampled)
-      fail("dispatch", "disp_ready changed with the dispatch inputs");
+    if (clock_held && axi_phase === phase_seen) begin
+      ->ticked;
+    end else begin
+      if (clock_held)
+        top_pulses++;
+      cycle++;
+      if (cycle > MAX_CYCLES) begin
+        fail("watchdog", $sformatf("run still going after %0d cycles", MAX_CYCLES));
+        finish_run();
+      end
+      engine();
+      phase_seen = axi_phase;
+      ->stepped;
+      ->ticked;
+      #(period_ns / 8.0);
+      if (judged && core_low == 0 && disp_ready !== ready_sampled)
+        fail("dispatch", "disp_ready changed with the dispatch inputs");
 
-    // s_axi outputs once the new inputs have settled, to compare across the next clk edge
-    axi_out_last = axi_outputs();
-    axi_out_last_valid = axi_phase === 1'b0;
+      // s_axi outputs once the new inputs have settled, to compare across the next clk edge
+      axi_out_last = axi_outputs();
+      axi_out_last_valid = axi_phase === 1'b0;
+    end
   end
 
   task automatic step();
@@ -2006,9 +2029,8 @@ module vrf_tb;
     step();
     scan_en = 1;
     step();
-    scan_running = 1;
-    wait_cycles(70);
-    scan_running = 0;
+    scan_rounds = 4;
+    wait (scan_rounds == 0);
     wait_cycles(8);
     scan_en = 0;
     wait_cycles(6);
@@ -2055,6 +2077,79 @@ module vrf_tb;
     init_regs();
     start_traffic(30, 1);
     wait_idle(5000, "traffic after both resets");
+  endtask
+
+  // ------------------------------------------------------------------
+  // capture: scan capture in mid-traffic
+
+  localparam int CAPTURE_LOW = 16;
+  localparam int SHIFT_HELD = 4;
+
+  // Free clk cycles at the present scan_en, and the top's clock edges among them
+  task automatic held_cycles(int count, output int pulses, output int first_edge, output int last_edge);
+    int counted;
+    pulses = 0;
+    first_edge = -1;
+    last_edge = -1;
+    for (int t = 1; t <= count; t++) begin
+      counted = top_pulses;
+      @(ticked);
+      if (top_pulses != counted) begin
+        pulses++;
+        if (first_edge < 0)
+          first_edge = t;
+        last_edge = t;
+      end
+    end
+  endtask
+
+  // Shift mode with scan_clk held low, which stops every clock of the block, then a number of
+  // captures, then functional mode again. The mode pins change just after a falling edge of clk,
+  // when every clock of the block is low.
+  task automatic capture_burst(int captures, string what);
+    int pulses;
+    int first_edge;
+    int last_edge;
+    if (units_quiet())
+      fail("bench", $sformatf("%s: nothing in flight at the capture", what));
+    if (axi.read_busy || axi.write_busy)
+      fail("bench", $sformatf("%s: AXI transaction in progress at the capture", what));
+    test_mode = 1;
+    scan_en = 1;
+    clock_held = 1;
+    for (int k = 0; k < captures; k++) begin
+      scan_en = 1;
+      held_cycles(SHIFT_HELD, pulses, first_edge, last_edge);
+      if (pulses != 0)
+        fail("capture", $sformatf("%s: %0d top clock edges in shift with scan_clk held low", what, pulses));
+
+      scan_en = 0;
+      held_cycles(CAPTURE_LOW, pulses, first_edge, last_edge);
+      if (pulses != 2 || last_edge != first_edge + 1)
+        fail("capture", $sformatf("%s, capture %0d: %0d top clock edges after scan_en fell, expected two in a row",
+                                  what, k, pulses));
+      else
+        $display("- %s, capture %0d: top clock edges %0d and %0d cycles after scan_en fell", what, k, first_edge, last_edge);
+    end
+    test_mode = 0;
+    clock_held = 0;
+  endtask
+
+  // Traffic of every kind with out-of-order writebacks, entering capture six times. The block
+  // must come back exactly as if time had stopped outside the capture pulses.
+  task automatic run_capture();
+    for (int p = 0; p < 2; p++) begin
+      fu[p].lat_min = 1;
+      fu[p].lat_max = 4;
+    end
+    lsu.lat_min = 2;
+    lsu.lat_max = 8;
+    start_traffic(36, 6);
+    for (int k = 0; k < 6; k++) begin
+      wait_cycles(5 + 6 * k);
+      capture_burst(1 + k % 3, $sformatf("burst %0d", k));
+    end
+    wait_idle(6000, "traffic through the captures");
   endtask
 
   // ------------------------------------------------------------------
@@ -2324,7 +2419,10 @@ module vrf_tb;
     commits_total = 0;
     inject_bad_tag = 0;
     reset_junk = 0;
-    scan_running = 0;
+    scan_rounds = 0;
+    clock_held = 0;
+    phase_seen = 0;
+    top_pulses = 0;
 
     rst_n = 0;
     axi_rst_n = 0;
@@ -2372,7 +2470,7 @@ module vrf_tb;
     end
 
     // scan shift and capture under both resets, every clock at its own period
-    if (runs[0] == "both_resets") begin
+    if (runs[0] == "both_resets" || runs[0] == "capture") begin
       wait_cycles(10);
       scan_burst();
     end
@@ -2406,6 +2504,7 @@ module vrf_tb;
         "core_reset": run_core_reset();
         "axi_reset": run_axi_reset();
         "both_resets": run_both_resets();
+        "capture": run_capture();
         "realloc": run_realloc();
         default: fail("bench", $sformatf("no run named %s", runs[i]));
       endcase
