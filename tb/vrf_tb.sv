@@ -93,7 +93,6 @@ module vrf_tb;
 
   // clocks
   real period_ns;
-  int scan_rounds;
 
   initial begin
     period_ns = 1.176;
@@ -102,22 +101,6 @@ module vrf_tb;
     forever begin
       #(period_ns / 2.0);
       clk = ~clk;
-    end
-  end
-
-  // Shift runs in whole rounds of four scan_clk periods. Only then does the top's phase clock
-  // rest low, and a later capture with scan_clk held low gives the top no extra edge.
-  initial begin
-    scan_clk = 0;
-    forever begin
-      wait (scan_rounds > 0);
-      repeat (4) begin
-        #2.5;
-        scan_clk = 1;
-        #2.5;
-        scan_clk = 0;
-      end
-      scan_rounds--;
     end
   end
 
@@ -2024,13 +2007,28 @@ module vrf_tb;
   endtask
 
   // A short shift burst in test mode: mode pins change only while clk and scan_clk are low.
+  // scan_clk runs whole rounds of four periods at 200 MHz. Only then does the top's phase clock
+  // rest low, and a later capture with scan_clk held low gives the top no extra edge.
   task automatic scan_burst();
     test_mode = 1;
     step();
+
+    // In simulation the phase counter's clear acts only on its falling edge, so a counter that
+    // powers up at another value keeps it until scan_en first falls. One scan_en pulse before the
+    // shift clears it, as the level of the clear does in silicon.
     scan_en = 1;
     step();
-    scan_rounds = 4;
-    wait (scan_rounds == 0);
+    scan_en = 0;
+    wait_cycles(6);
+
+    scan_en = 1;
+    step();
+    repeat (16) begin
+      #2.5;
+      scan_clk = 1;
+      #2.5;
+      scan_clk = 0;
+    end
     wait_cycles(8);
     scan_en = 0;
     wait_cycles(6);
@@ -2419,13 +2417,13 @@ module vrf_tb;
     commits_total = 0;
     inject_bad_tag = 0;
     reset_junk = 0;
-    scan_rounds = 0;
     clock_held = 0;
     phase_seen = 0;
     top_pulses = 0;
 
     rst_n = 0;
     axi_rst_n = 0;
+    scan_clk = 0;
     scan_en = 0;
     test_mode = 0;
     scan_in = '0;
