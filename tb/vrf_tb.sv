@@ -1846,6 +1846,26 @@ module vrf_tb;
     defaults();
   endtask
 
+  // Loads on five registers, each overwritten at once by a pipe A operation that reads it as its
+  // old destination on R2, beside independent pipe B work. Load data returns 1 to 16 cycles after
+  // the grant, so W2 backs up and some R2 reads arrive while their group is still buffered, in
+  // entry 0 among others.
+  task automatic loads_overwritten();
+    for (int p = 0; p < 2; p++) begin
+      fu[p].lat_min = 1;
+      fu[p].lat_max = 4;
+    end
+    lsu.lat_min = 1;
+    lsu.lat_max = 16;
+    for (int k = 0; k < 8; k++) begin
+      dispatch(load(1 + k % 5));
+      dispatch(arith(PIPE_B, 10 + k % 4, 14 + k % 3, 18 + k % 3, 3'b111));
+      dispatch(arith(PIPE_A, 1 + k % 5, 20 + k % 3, 24 + k % 3, 3'b111));
+    end
+    wait_idle(3000, "loads overwritten at once");
+    defaults();
+  endtask
+
   task automatic run_load_miss();
     longint clear_cycle;
     int base;
@@ -1853,6 +1873,7 @@ module vrf_tb;
     int gap[2];
     logic [31:0] data;
 
+    loads_overwritten();
     late_load_mix(2, 40);
     late_load_mix(8, 40);
 
