@@ -24,7 +24,76 @@ enough to fill the buffers and hold collectors. The bench now has:
 
 Sign-off allows twelve bench runs, so ``load_miss`` and ``conflict_free``
 share one start (``+test=load_miss,conflict_free``). ``make bench`` still
-runs all thirteen alone.
+runs each run alone.
+
+Capture in mid-traffic
+----------------------
+
+Two survivors of the top showed only in test mode, where the bench judged
+nothing. The new ``capture`` run enters capture six times in mid-traffic.
+With ``scan_clk`` held low, ``test_mode`` and ``scan_en`` rise together and
+every clock of the block stops. ``scan_en`` then falls for 16 cycles, which
+gives the top and every lane pair two ``clk`` pulses, and rises again before
+the next capture. The bench pauses with the block. It steps its models and
+drivers only after an edge that reached the top, which it sees as a toggle
+of ``axi_phase``, and holds every input in between, so the ordinary checks
+judge the outcome. It also requires no top edge while ``scan_en`` is high and
+exactly two, in consecutive cycles, after it falls. On the RTL the two edges
+come 4 and 5 cycles after ``scan_en`` falls. Sign-off runs it behind
+``both_resets`` (``+test=both_resets,capture``), whose start has the shift
+burst that the capture needs.
+
+The first version of the run failed twice, both times on the shift burst
+that comes before it.
+
+* On the RTL the top got one edge too many on entering test mode. The burst
+  stopped ``scan_clk`` after 17 rising edges, not a whole number of rounds,
+  so the gate of the top's phase clock held a high enable and the top's
+  clock rested high. The burst now gives whole rounds of four periods.
+* At ce5cb85 the lane's gate-level run failed from its second random start,
+  the same way. In simulation the phase counter's clear acts only on its
+  falling edge, and ``scan_en`` had been low from time zero, so the counter
+  kept a power-up value of 1 through the burst. The burst now raises and
+  lowers ``scan_en`` once before it shifts, which clears the counter as the
+  level of the clear does in silicon (82b380d).
+
+::
+
+  fail synth/test=both_resets,capture: fails from seed2: %Error: vrf_regstate.sv:157:
+    Assertion failed in vrf_tb.dut.u_regstate.gen_state[1].write_report_for_group_in_flight
+  CHECK FAIL capture (cycle 1303): burst 0: 1 top clock edges in shift with scan_clk held low
+
+Both survivors now fail the run. With pair 2's mode mux stuck, lanes 4 and 5
+get no capture pulses and fall two cycles behind the others (``lanes alike``
+and operand data fail). With the first flop of the ``scan_en`` synchronizer
+inverted, the top gets one capture edge instead of two.
+
+R2 against W2 entry 0
+---------------------
+
+A probe bound into lane 0 for this check only, and not committed, measured
+how long after its W2 write each R0 to R2 read of a load result was done. In
+``bypass``, ``masked`` and ``load_miss`` R2 came at least 3 cycles after the
+write. R0 came no earlier than the write, and R2 reads two cycles after R0.
+The gap closes when W2 backs up. Loads whose data comes back 1 to 16 cycles
+after the grant, each followed at once by a pipe A operation that overwrites
+the loaded register and so reads it on R2 as its old destination, keep every
+W2 entry busy. In that mix lane 0 served 67 R2
+reads from W2, over all eight entries, and R2 won its bank 6 times while its
+group sat in entry 0. The specification allows the case, so it is now the
+first phase of ``load_miss``. A copy of the RTL with the mutant's change,
+built for this check only, failed that run with 176 checks, all of them R2
+operands that came from the bank's stale row.
+
+The new phase and the shorter capture run cost about 850 cycles. The twelve
+runs of sign-off's list took 39.3 s of processor time together on the RTL at
+3e8b981.
+
+Results
+-------
+
+From ce5cb85 on, each level was run with ``signoff run --only
+bench,coverage,mutants,gatesim -j 3``.
 
 =====  ======================  =================  ===============
 Level  Commit                  Mutants caught     Control logic
@@ -33,11 +102,28 @@ lane   ad3f873                 70.0% (21 of 30)   passed
 top    ad3f873                 80.0% (24 of 30)   passed
 lane   e8a3b7c                 86.7% (26 of 30)   95% (19 of 20)
 top    e8a3b7c                 90.0% (27 of 30)   100% (20 of 20)
+top    82b380d                 96.7% (29 of 30)   100% (20 of 20)
+lane   82b380d                 86.7% (26 of 30)   95% (19 of 20)
+lane   3e8b981                 90.0% (27 of 30)   95% (19 of 20)
+top    3e8b981                 96.7% (29 of 30)   100% (20 of 20)
 =====  ======================  =================  ===============
 
-The top's RTL changed between the two top runs (resets that assert with
-their pins), so its draw differs from mutant 16 on. The lane's draw is the
-same.
+The top's RTL changed between the first two top runs (resets that assert
+with their pins), so its draw differs from mutant 16 on. Since e8a3b7c the
+RTL is unchanged and both draws are the same.
+
+=====  ========  ===============  ======================  =============
+Level  Commit    Bench            Gate-level runs         Coverage
+=====  ========  ===============  ======================  =============
+top    ce5cb85   pass (12 runs)   pass (24 of 24)         100% of lines
+lane   ce5cb85   pass (12 runs)   fail (22 of 24)         100% of lines
+top    82b380d   pass (12 runs)   pass (24 of 24)         100% of lines
+lane   82b380d   pass (12 runs)   pass (24 of 24)         100% of lines
+lane   3e8b981   pass (12 runs)   pass (24 of 24)         100% of lines
+top    3e8b981   pass (12 runs)   pass (24 of 24)         100% of lines
+=====  ========  ===============  ======================  =============
+
+The top's mutants at ce5cb85 gave the same 29 of 30 as at 82b380d.
 
 Survivors
 ---------
@@ -56,21 +142,30 @@ lane: R0 against W0 entry 6               Eight entries cover fewer than the 16 
                                           pipe A operation and the next, so a pipe A read does not
                                           meet a pipe A result in its own buffer. Believed
                                           unreachable, not proved.
-lane: R2 against W2 entry 0               No stimulus found. R2 reads two cycles after R0, after
-                                          the write has reached the bank.
-top: pair 2 test clock mux, clk1 stuck 0  Shows only in test mode. The bench judges nothing in test
-                                          mode, and a run that enters capture in mid-traffic would
-                                          catch it.
-top: scan_en synchronizer first flop      As above.
-top: lane 3 forward, one port and bank    Outside a buffer only R0 and R6 reads are ever served
-                                          from one.
+lane: W2 entry 7 on every reservation     Drawn among the control logic. Entry 7 is then reserved
+                                          with every other entry, is never written back and stays
+                                          busy, so W2 works with seven entries. That changes only
+                                          how soon a load stream stalls on a full W2, and the
+                                          interface bounds no load rate.
+top: lane 3 forward, one port and bank    Only R0, R2 and R6 reads are ever served from a buffer,
+                                          and none of them with this port and bank.
+========================================  =====================================================
+
+Caught since e8a3b7c:
+
+========================================  =====================================================
+Mutant                                    Run that catches it
+========================================  =====================================================
+lane: R2 against W2 entry 0               ``load_miss``, its first phase (3e8b981)
+top: pair 2 test clock mux, clk1 stuck 0  ``capture`` (82b380d)
+top: scan_en synchronizer first flop      ``capture`` (82b380d)
 ========================================  =====================================================
 
 A probe bound into the lane for measurement only, and not committed,
 counted no read served from a writeback buffer in ``workload``, ``bypass``
 and ``masked`` before these changes. All streams stop together whenever one
 waits on a chained group, so buffer hits are rare by design, and even now
-only R0 and R6 get them.
+only R0, R2 and R6 get them.
 
 ``load_miss`` also shows that the second review's case 5 is not closed: the
 fix keeps W2 entries free, but the three streams share one command, so both
