@@ -200,8 +200,9 @@ Not yet signed off
 
 Both levels are routed. The lane passes sign-off in every mode. The top
 passes every check but the placement check, which stops inside the sign-off
-command on the top's rows and gives no verdict; the router's own placement
-check is clean. In particular:
+command on the top's rows and gives no verdict. The router's own placement
+check on the top's final DEF (``make placement-check``) is clean. In
+particular:
 
 * The block is not signed off while that check gives no verdict.
 * Every figure that rests on the ``fakeram7_128x64`` macro, whose timing view

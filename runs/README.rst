@@ -170,5 +170,6 @@ after the lane's buffers, collectors and queues became one register per
 entry. L6 is L5 again from an empty folder, and T4 to T6 come from
 ``make top-gds`` on it, T5 and T6 with the repair stage on the routed top.
 L7 and T7 come from ``make signoff`` on a clean checkout, and their setup
-and hold are sign-off's.
+and hold are sign-off's. Two later clean checkouts (82dfb22, and 82b380d
+for the release) built them again with equal figures.
 ``signoff.csv`` holds the recorded figures of the sign-off runs.

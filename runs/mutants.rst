@@ -125,6 +125,10 @@ top    3e8b981   pass (12 runs)   pass (24 of 24)         100% of lines
 
 The top's mutants at ce5cb85 gave the same 29 of 30 as at 82b380d.
 
+The whole sign-off runs of the release (``make signoff`` on a clean checkout
+brought forward to 3e8b981, record ``release-signoff``) gave the same
+figures at both levels.
+
 Survivors
 ---------
 

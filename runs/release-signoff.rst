@@ -1,20 +1,128 @@
 Release: make signoff on a clean checkout
 =========================================
 
-``make signoff THREADS=12`` ran on a clean clone of 2fdf4d7 with an empty
-build folder. It rebuilt both levels from synthesis to GDS and their hand-off
-views (21 minutes), ran the sign-off command's whole runs on the lane (L7)
-and then on the top (T7), and then every own check. While it ran, the clone
-was brought forward to a0257fc, which adds recorded figures
-(``runs/signoff.csv``) and the script fix below and changes nothing that is
-built. The build gave every layout stage twelve threads, since the
-stages did not yet keep their own count. The lane came out equal to L6 in
-every recorded figure. The top differs from T6, which was built at eight
-threads, and the top's default count is now twelve, so that ``make`` builds
-T7 again.
+``make signoff THREADS=12`` ran three times on a clean clone with an empty
+build folder. Each rebuilt both levels from synthesis to GDS with their
+hand-off views, ran the sign-off command's whole runs on the lane and then on
+the top, and then every own check. The layout is the same in all three: the
+second and third builds gave L7 and T7 again, equal in every recorded
+figure, so the stages repeat exactly at their pinned thread counts.
 
-Verdicts
---------
+=======  =======================  ============  ================  =======
+Run      Commit                   Lane          Top               Minutes
+=======  =======================  ============  ================  =======
+first    2fdf4d7, then a0257fc    SIGNOFF PASS  FAIL (record)     112
+second   82dfb22                  SIGNOFF PASS  OPEN (placement)  140
+third    82b380d, then 3e8b981    SIGNOFF PASS  OPEN (placement)  154
+=======  =======================  ============  ================  =======
+
+The third run is the release. Its clone was brought forward from 82b380d to
+3e8b981 while the layout was being built and before the sign-off runs
+started. The two commits differ only in the testbench (a ``load_miss``
+phase that reads load results on R2 while W2 is backed up), which no layout
+stage reads. The sign-off runs and own checks therefore judged the
+testbench of 3e8b981 and the layout of both commits.
+
+Release verdicts
+----------------
+
+Lane, 987 s::
+
+    PASS  bench        15 of 15 items passed, 592 s
+    PASS  mutants      2 of 2 items passed, 780 s
+    PASS  gatesim      24 of 24 items passed, 838 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vrf_lane: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults
+
+Top, 2,712 s::
+
+    OPEN  placement    3 of 4 items passed
+          error legal: check_placement gave no verdict [open: tool: ...]
+    PASS  bench        16 of 16 items passed, 114 s
+    PASS  slack        72 of 72 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN vrf (not signed off): 29 passed; open: placement;
+      not applicable: frozen, antenna, rebuilt, faults
+
+The top's only open item is the sign-off command's placement check, which
+stops on the top's rows in all three runs (``signoff/pending``).
+``make placement-check`` stands in for it and passed in the release run.
+``scripts/signoff.sh`` counts the top's step as failed, because only SIGNOFF
+PASS passes it, so the whole ``make signoff`` ends with one failed step.
+
+The testbench of the release run catches more mutants than the first run's,
+with the same draw:
+
+=====  ==================  ==================
+Level  First run           Release
+=====  ==================  ==================
+lane   86.7% (26 of 30)    90.0% (27 of 30)
+top    90.0% (27 of 30)    96.7% (29 of 30)
+=====  ==================  ==================
+
+Release own checks
+------------------
+
+==================  ======  ==========================================================
+Check               Result  Figure
+==================  ======  ==========================================================
+x-check             pass    no control output unknown after reset
+vt-check            pass    SLVT 2.27% lane, 4.02% top, 2.48% block; hold buffers
+                            5.75%, 3.14%, 5.50% of cell area
+scan-map            pass    40 chains, 6,872 scan flops a lane and 4,159 at the top
+scan-sim-lane       pass    6,872 of 6,872 flops on the worst shift edge
+scan-sim-top        pass    13,746 of 59,154 flops on the worst scan_clk edge (quarter
+                            14,788)
+flat-timing         pass    insertion 536.4 ps func and 567.2 ps capture at SS (595),
+                            skew 80.7 ps at most (100), setup +0.4 ps, hold +8.8 ps
+floorplan-check     pass    and refuses the lane with a turned macro
+placement-check     pass    lane 214,338 and top 1,021,686 cells, fill included, and
+                            refuses the top with one cell half a site off
+shift-ir            pass    0.846% on VDD and 0.778% on VSS in slot 3 (lanes 6 and 7),
+                            of which the lane 0.116% and 0.119%
+lane-ir-estimate    pass    0.28% on VDD and 0.19% on VSS of the lane's grid at 20%
+                            activity
+==================  ======  ==========================================================
+
+The release run's closing table::
+
+    step               result  seconds
+    build              pass       1235
+    signoff-vrf_lane   pass        987
+    signoff-vrf        FAIL       2712    (SIGNOFF OPEN, see above)
+    x-check            pass          2
+    vt-check           pass         33
+    scan-map           pass         30
+    scan-sim-lane      pass        260
+    scan-sim-top       pass       1771
+    flat-timing        pass        143
+    floorplan-check    pass          8
+    placement-check    pass          6
+    shift-ir           pass       1829
+    lane-ir-estimate   pass        217
+    signoff.sh: 12 passed, 1 failed
+
+The second run (82dfb22) had no placement check yet. Its other steps
+passed with the same figures, and its top also ended in SIGNOFF OPEN on the
+placement item alone. All figures that rest on the macro's typical-only
+view or on the 1.5 mW a macro (drop, power) are estimates.
+
+First run
+---------
+
+The first run (2fdf4d7) was the first ``make signoff`` from a clean
+checkout. While it ran, the clone was brought forward to a0257fc, which
+adds recorded figures (``runs/signoff.csv``) and the script fix below and
+changes nothing that is built. The build gave every layout stage twelve
+threads, since the stages did not yet keep their own count. The lane came
+out equal to L6 in every recorded figure. The top differs from T6, which was
+built at eight threads, and the top's default count is now twelve, so that
+``make`` builds T7 again.
+
+Verdicts of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Lane, 774 s::
 
@@ -48,20 +156,20 @@ its log ends in SIGNOFF PASS: it compared the whole last line with
 verdict. The rule now takes a line that starts with the verdict and the
 level's name.
 
-========================  ==========  ==========  ==========
-Figure                    T6          T7          Limit
-========================  ==========  ==========  ==========
-Setup, SS, sign-off       +11.0 ps    +31.2 ps    0
-Hold, FF, sign-off        +0.2 ps     +6.4 ps     0
-Flat insertion, func/cap  546.0/576.5 536.4/567.2 595
-Flat skew, worst          84.4 ps     80.7 ps     100
-Flat setup, worst         +0.4 ps     +0.4 ps     0
-Top cells                 33,741      33,447
-Hold buffers, cell area   3.58%       3.14%       under 8%
-SLVT cells                5.7%        4.0%        35%
-Repair stage buffers      26          13
-Top drop, VDD / VSS       0.42/0.41%  1.58/1.56%  2.0%
-========================  ==========  ==========  ==========
+========================  ===========  ===========  ==========
+Figure                    T6           T7           Limit
+========================  ===========  ===========  ==========
+Setup, SS, sign-off       +11.0 ps     +31.2 ps     0
+Hold, FF, sign-off        +0.2 ps      +6.4 ps      0
+Flat insertion, func/cap  546.0/576.5  536.4/567.2  595
+Flat skew, worst          84.4 ps      80.7 ps      100
+Flat setup, worst         +0.4 ps      +0.4 ps      0
+Top cells                 33,741       33,447
+Hold buffers, cell area   3.58%        3.14%        under 8%
+SLVT cells                5.7%         4.0%         35%
+Repair stage buffers      26           13
+Top drop, VDD / VSS       0.42/0.41%   1.58/1.56%   2.0%
+========================  ===========  ===========  ==========
 
 The top's drop rose because T7's run found the lane's own whole run in the
 same build and counted each lane at its 38.5 mW, where T6's run had only the
@@ -71,8 +179,8 @@ The worst setup paths are the writeback tags into lanes 6 and 7 and the
 worst hold paths the writeback inputs into lanes 2 and 4, at the top's
 sign-off as in flat timing.
 
-Own checks
-----------
+Own checks of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==================  ======  ==========================================================
 Check               Result  Figure
