@@ -4,6 +4,7 @@
 # make vt-check  SLVT share of cells and hold-buffer share of cell area, each level and the block
 # make scan-map  phase-to-lane scan map from the stitched lane and top, in build/handoff
 # make shift-ir  static drop in the worst shift period, lane and top, each against its share and the sum against 3%
+# make cell-counts  placed cells of the routed lane, top and block by the flow step that made them
 
 OWN_CHECKS = $(BUILD)/checks
 
@@ -18,6 +19,23 @@ OWN_DEFS = LANE_DEF=$(OWN_LANE_DEF) TOP_DEF=$(OWN_TOP_DEF) LANE_LEF=$(OWN_LANE_L
 
 # Each check first runs on its bad input from tests/cases, which it must
 # refuse for the expected reason, and then on the design.
+
+# Placed cells by the step that made them, a report with no limit. It reads the
+# routed DEFs only, and a lane with a cell that no flow step names must fail.
+CELL_COUNTS_DEFS = LANE_DEF=$(BUILD)/vrf_lane/final.def TOP_DEF=$(BUILD)/vrf/final.def LANE_LEF=$(OWN_LANE_LEF)
+
+.PHONY: cell-counts
+cell-counts:
+	@mkdir -p $(OWN_CHECKS)
+	@rm -f $(OWN_CHECKS)/cell_counts.txt
+	@bash tests/cases/cell_counts_unknown_cell.sh $(BUILD)/vrf_lane/final.def $(BUILD)/vrf/final.def "$(OWN_LANE_LEF)" \
+	  $(OWN_CHECKS)/cell_counts_unknown
+	@status=0; $(CELL_COUNTS_DEFS) openroad -no_splash -exit scripts/cell_counts.tcl > $(OWN_CHECKS)/cell_counts.log 2>&1 || status=$$?; \
+	grep -v '^\[INFO' $(OWN_CHECKS)/cell_counts.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^CELL COUNTS PASS$$' $(OWN_CHECKS)/cell_counts.log; then \
+	  echo "cell-counts FAIL ($(OWN_CHECKS)/cell_counts.log)"; exit 1; \
+	fi; \
+	grep -v '^\[INFO' $(OWN_CHECKS)/cell_counts.log > $(OWN_CHECKS)/cell_counts.txt
 
 # A lane whose operand-valid register lost its reset must show it unknown.
 X_CHECK = $(OWN_CHECKS)/x_check
