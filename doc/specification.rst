@@ -6,8 +6,9 @@ out-of-order long-vector processor. It takes one decoded vector instruction
 per cycle from dispatch, maps 32 architectural registers onto 64 physical
 registers of 8,192 bits, and streams element groups through eight lanes that
 sit beside the vector functional units. It is built in ASAP7 for 850 MHz
-(1.176 ns) at SS, 0.63 V and 100 C, from 64 SRAM macros and, by the
-estimate, about 216,000 placed cells.
+(1.176 ns) at SS, 0.63 V and 100 C, from 64 SRAM macros and, by the first
+estimate, about 216,000 placed cells. As laid out in the release run (L7 and
+T7) it holds 285,407 placed cells, 216,201 of them logic from synthesis.
 
 The block has two levels. The lane is hardened once and placed eight times in
 a row along the north edge. The top is a strip along the south edge that holds
@@ -15,16 +16,18 @@ rename, register state, commit, the sequencer, the AXI4-Lite slave and the
 clock unit. What is seen at the ports and in the CSRs is given in the
 :doc:`interface` and is not repeated here.
 
-===============  ============  ==========================  =================  ====================
-Level            Module        Instances                   Cell estimate      Cells as laid out
-===============  ============  ==========================  =================  ====================
-Lane (hardened)  ``vrf_lane``  ``u_lane0`` to ``u_lane7``  25,000 each        32,168 each, routed
-Top              ``vrf``       1                           16,000 of its own  30,004, placed
-===============  ============  ==========================  =================  ====================
+===============  ============  ==========================  ==================  ===========  ===========
+Level            Module        Instances                   Planned cells       Synthesized  Placed
+===============  ============  ==========================  ==================  ===========  ===========
+Lane (hardened)  ``vrf_lane``  ``u_lane0`` to ``u_lane7``  25,000 each         24,896 each  31,495 each
+Top              ``vrf``       1                           21,000 of its own   20,981       33,447
+===============  ============  ==========================  ==================  ===========  ===========
 
-The laid-out counts come from ``make vt-check`` and include taps, port
-buffers, the clock trees and hold buffers. The top's count includes the
-5,776 port buffers of the north band.
+The synthesized and placed counts are those of the release run, L7 for the
+lane and T7 for the top. The top was first planned at 16,000 cells, and
+section Size of the top gives the reason for the new figure. The placed
+counts add the cells that the flow inserts to the logic and leave out taps
+and fill. Section Cells as laid out breaks them down.
 
 Each lane holds eight ``fakeram7_128x64`` macros behind the wrapper
 ``vrf_sram_128x64``. The kit ships an empty stub and a typical-only timing
@@ -47,10 +50,11 @@ and the smallest that meets the sustained rate.
 =============  ==========  ===============================
 
 The cell counts come from ``make lane-synth SYNTH_PARAMS=OPC_DEPTH=N`` and
-the cycles from the testbench's ``workload`` run at that depth. The routed
-lane below was built from the 25,613-cell netlist. Since then every entry of
-the lane's queues, collectors and buffers has become a register of its own,
-and ``make lane-synth`` gives 24,896 cells at depth 4.
+the cycles from the testbench's ``workload`` run at that depth. They were
+taken before every entry of the lane's queues, collectors and buffers became
+a register of its own. Since that change ``make lane-synth`` gives 24,896
+cells at depth 4, and the release run laid out the lane (L7) from that
+netlist.
 
 Data organization
 -----------------
@@ -109,6 +113,44 @@ Clock unit       ``vrf_clock_unit``  ``u_clock_unit``  AXI divider and reset str
                                                        synchronizers, scan phases, five test
                                                        clock controllers, ``scan_out`` select
 ===============  ==================  ================  ===========================================
+
+Size of the top
+~~~~~~~~~~~~~~~
+
+The requirements estimate 16,000 cells for the top, with no breakdown by
+unit. Synthesis gives 20,981 (run T7), 31% more, and the top is now planned
+at 21,000 cells. The design was neither cut nor padded to meet either
+figure. The table splits the synthesized netlist by unit. Flops are counted
+from their instance names. Every other cell is counted to the unit whose
+registers it feeds, and a cell that feeds registers of more than one unit is
+shared. Cells that drive the lane pins count with the lane feed. This split
+was traced once from the netlist of T7 and is not a script of the
+repository.
+
+================================================  =====  ======
+Unit                                              Flops  Cells
+================================================  =====  ======
+Register state                                    1,683   9,687
+Lane feed, four instances                         1,056   2,471
+Sequencer                                           506   1,771
+Rename                                              266   1,548
+AXI4-Lite slave                                     402   1,520
+Commit                                              250     843
+Clock unit                                           15      67
+Shared by the sequencer and the lane feeds                2,253
+Shared by register state and the AXI slave                  449
+Other shared cells and cells that drive ports               372
+Top                                               4,178  20,981
+================================================  =====  ======
+
+Register state accounts for the difference. In every cycle each of its 64
+registers compares its number with four rename reads, seven read-last
+reports and three writebacks, adds up to four readers to its 8-bit counter
+and takes up to seven off it, and clears its 16 in-flight bits by group.
+That takes about 150 cells a register, and the unit alone comes to 60% of
+the first estimate.
+The lane feeds add 1,056 flops, because each registers the command and both
+lanes' status of its pair and compares each lane's status with lane 0's.
 
 Rename
 ~~~~~~
@@ -542,8 +584,9 @@ Top        8      519 or 520         ``scan_in[15:8]``, ``scan_out[15:8]``
 =========  =====  =================  =====================================
 
 Each lane has 6,872 scan flops and the top 4,159, all on chains (``make
-scan-map``). Chain ``c`` of lane pair ``p`` runs from ``scan_in[c]`` through
-chain ``c`` of lane ``2p`` and then chain ``c`` of lane ``2p+1``.
+scan-map`` on L7 and T7). Chain ``c`` of lane pair ``p`` runs from
+``scan_in[c]`` through chain ``c`` of lane ``2p`` and then chain ``c`` of
+lane ``2p+1``.
 ``scan_in[c]`` reaches lane ``2p`` of all four pairs, and ``scan_out[c]``
 shows the end of chain ``c`` of lane ``2p+1`` of the pair that shifts next,
 chosen by the phase counter. The kit's scan flops have only an inverted
@@ -600,8 +643,15 @@ flop count and ``T`` the top's. With ``F`` = 6,872 and ``T`` = 4,159 that is
 simulation (``make scan-sim-lane``) loads checkerboard, alternating and
 random patterns through all eight chains of the routed lane and checks a
 shift, capture and shift sequence against every flop. Its worst edge toggles
-all 6,872 of the lane's flops, which is the case the bound assumes. The shift
-simulation of the whole block has not run.
+all 6,872 of the lane's flops, which is the case the bound assumes (L7).
+
+The shift simulation of the whole block (``make scan-sim-top``) does the same
+through all 40 chains of the routed top and its eight lanes, and checks each
+test clock controller's two ``clk`` pulses in capture. In the release run
+(T7 with the L7 lanes) its worst ``scan_clk`` edge toggles 13,746 of 59,154
+flops, against a quarter of 14,788, on the rising edge that shifts lanes 2
+and 3. The flop count includes the 19 flops off the chains, which the bound
+above leaves out.
 
 The phase-to-lane scan map is written from the stitched lane and top by
 ``make scan-map`` for the test team. Its format is in the
@@ -612,31 +662,34 @@ Floorplan
 
 The die is a row of eight lanes near the north edge over a strip for the top.
 The plan's figures (lanes of 80 um by 160 um, a die of about 724 um by
-205 um) were set from the cell estimate. As built, in the routed lane and
-the placed top (``make lane-final`` and ``make top-floorplan``):
+205 um) were set from the cell estimate. As built in the release run, from
+the lane's LEF (L7) and the top's final DEF (T7):
 
 =====================  =======================  ==============================================
 Item                   Size                     Derivation
 =====================  =======================  ==============================================
-Lane core              83.808 um by 166.860 um  Placed lane at 54%, see below
-Lane                   85.968 um by 169.020 um  Core and a margin of 1.08 um (four rows)
-Lane pitch             97.920 um                Lane and 12 um at most, on a 0.144 um grid
-Channel between lanes  11.952 um                97.920 - 85.968, 7 channels
-Die width              771.444 um               7 x 97.920 + 85.968, on a 0.054 um grid
+Lane core              83.376 um by 166.860 um  Placed lane at 54%, see below
+Lane                   85.536 um by 169.020 um  Core and a margin of 1.08 um (four rows)
+Lane pitch             97.488 um                Lane and 12 um at most, on a 0.144 um grid
+Channel between lanes  11.952 um                97.488 - 85.536, 7 channels
+Die width              767.988 um               7 x 97.488 + 85.536 = 767.952, rounded up
+                                                to the 0.054 um grid
 North band             5.130 um                 Port buffers and ``wb_`` hold delay
 Top strip              39.960 um                Placement and wiring of the top
 Die height             214.110 um               39.960 + 169.020 + 5.130
 =====================  =======================  ==============================================
+
+Lane ``L`` is placed at x = 97.488L um and y = 39.960 um, unrotated, so lane
+0 starts at the west edge and lane 7 ends 0.036 um short of the east edge.
 
 Lane utilization counts placed cells and macros against the lane's core.
 The floorplan takes the synthesized cells, adds what the flow places before
 global placement (each flop grown to its scan twin, a buffer on every port
 but the clock, the scan-enable buffers and the taps) and the eight macros of
 2,889 um2, and sizes a core twice as tall as wide for 54%. The placed lane
-reads 54.6% in the floorplan check, and the routed lane 57% with the clock
-tree, repair and hold buffers added (``make lane-final``). The lane was sized
-from the 25,613-cell netlist, so its outline will shrink when the smaller
-netlist is laid out.
+reads 54.6% in the floorplan check, and the routed lane 57.5% in sign-off
+with the clock tree, repair and hold buffers added (L7). The outline was
+sized from the 24,896-cell netlist that L7 was built from.
 
 Every top-level port needs a buffer, and the lanes block M1 to M6 beneath
 them. The band between the lanes and the north die edge therefore holds the
@@ -644,8 +697,8 @@ top's buffers for the ``opnd_`` and ``wb_`` ports, 5,776 in all, and the hold
 delay of the ``wb_`` inputs. The channels are plain. They hold no cells and
 carry only the top's straps and wires.
 
-The strip is not sized by area. The placed top holds 4,132 um2 of cells,
-band buffers included (``make vt-check``), against about 30,800 um2 of
+The strip is not sized by area. The routed top holds 4,326 um2 of cells,
+band buffers included (``make vt-check`` on T7), against about 30,700 um2 of
 strip. Its height keeps the centre
 units compact next to the dispatch pins, leaves room for the clock trunk, and
 keeps the horizontal wiring light. Each side of the centre carries the
@@ -689,15 +742,50 @@ Top    West, south end     ``clk``                                          M6
 =====  ==================  ===============================================  ======
 
 On the north edge each pipe's section holds its bundle signals, its three
-operand ports and its writeback port, because the writeback buffer merges
-with the old destination that the pipe's third port reads. The 722 north
-pins of a lane alternate between M3 and M5 along the lane's core less 1 um at
-each end. They stand 0.113 um apart on average, 0.227 um on each layer, and
-the top's ports stand right above them (pin report of ``make
-top-floorplan``). Each chain is stitched up and down one of eight vertical
-strips of the lane, so its ``scan_in`` and ``scan_out`` pins stand at the
-ends of its strip. ``fu_credit`` enters at the south centre with the dispatch
-pins, beside the sequencer. Lanes route on M1 to M6 and the top on M1 to M7.
+operand ports and its writeback port, because the writeback buffer merges with
+the old destination that the pipe's third port reads. The 722 north pins of a
+lane alternate between M3 and M5 along the lane's core less 1 um at each end.
+They stand 0.113 um apart on average, 0.226 um on each layer, and the top's
+ports stand right above them (final DEFs of L7 and T7). Each chain is stitched
+up and down one of eight vertical strips of the lane, so its ``scan_in`` and
+``scan_out`` pins stand at the ends of its strip. ``fu_credit`` enters at the
+south centre with the dispatch pins, beside the sequencer. Lanes route on M1
+to M6 and the top on M1 to M7.
+
+Cells as laid out
+~~~~~~~~~~~~~~~~~
+
+``make cell-counts`` classes every instance of the routed lane and top by
+the name that the flow step gives it and by its master, and fails on an
+instance that fits no class. The block counts eight lanes and the top.
+Placed cells are every standard cell but taps and fill, the count that
+``make vt-check`` uses. The flow places fillers only, no decaps. The figures
+are from the final DEFs of L7 and T7.
+
+================================  =======  =======  =========
+Class                             Lane     Top      Block
+================================  =======  =======  =========
+Logic from synthesis              24,422   20,825   216,201
+Tie cells                         0        24       24
+Scan-enable buffer tree           187      184      1,680
+Port buffers                      916      5,909    13,237
+Clock tree                        312      183      2,679
+Hold buffers                      3,384    1,568    28,640
+Repair buffers                    1,993    4,593    20,537
+Gates remapped by timing repair   281      161      2,409
+Placed cells                      31,495   33,447   285,407
+Taps                              1,809    2,763    17,235
+Fill                              181,034  985,476  2,433,748
+SRAM macros                       8        0        64
+================================  =======  =======  =========
+
+The logic holds 7,163 flops and clock gates in each lane and 4,189 in the
+top. Timing repair replaced 474 of the lane's 24,896 synthesized cells and
+154 of the top's 20,981 with cells that it counts as its own, and two of the
+top's remaining cells are ties, which gives the logic row. The top's port
+buffers are the 5,776 of the north band and 133 on the south and west edges.
+Its clock tree counts the trunk and the tree builder's buffers, and the
+lane's the tree and the eight macro clock buffers.
 
 Clock tree
 ----------
@@ -724,18 +812,19 @@ the tree builder size the clock gates, because the smallest gate drove its
 flops with a slow edge and needed two more levels of buffers behind it. Each
 macro clock pin hangs on a ``BUFx8`` of its own beside the pin, fed two
 levels above the nearest leaf, so the macros are clocked at the registers'
-mean. The routed lane has a mean insertion of 184 ps at SS and 121 ps at FF
-(``make lane-final``), with the macros at 171 to 200 ps at SS. The split of
-290 ps and 240 ps therefore holds, with about 30 ps to spare in the lane.
+mean. The routed lane has a mean insertion of 185.6 ps at SS (``make
+lane-final``) and 122.7 ps at FF (sign-off), in run L7. The split of 290 ps
+and 240 ps therefore holds, with about 55 ps to spare in the lane.
 These figures rest on the macro's typical-only view for its clock pin and
 are estimates. On the routed top (run T6) the trunk has nine cells from
 the pin to a lane, repeaters about 140 um apart on double-width M6 and M7,
 and the lane pins see the clock at 282 to 289 ps early and 326 to 334 ps
 late at SS, about 20 ps over the 290 ps budget, which the lanes' spare
-absorbs. Flat timing across both levels (``make flat-timing``) gives an
-insertion of 546.0 ps in func and 576.5 ps in capture at SS, where every
-branch also passes its capture gate and test mux, and a skew of 63.5 to
-84.4 ps over the modes and corners.
+absorbs. Flat timing across both levels (``make flat-timing`` on T7 with the
+L7 lanes) gives an insertion of 536.4 ps in func and 567.2 ps in capture at
+SS, where every branch also passes its capture gate and test mux, and
+373.3 ps and 392.4 ps at FF. The skew is 58.5 ps in func and 63.6 ps in
+capture at SS, and 62.3 ps and 80.7 ps at FF.
 
 =========================================================  ======
 Skew across every register and SRAM clock pin of ``clk``   Budget
@@ -746,8 +835,8 @@ Top's registers around the lanes' mean                     15 ps
 Spare under the 100 ps limit                               15 ps
 =========================================================  ======
 
-The routed lane's spread is 29 ps in sign-off's clock check (fourth lane
-sign-off run, estimate), inside its 50 ps.
+The routed lane's spread is 25.5 ps in sign-off's clock check (L7,
+estimate), inside its 50 ps.
 
 Each lane keeps its port registers (the output register and the ``wb_`` entry
 registers) within 30 ps of its own mean arrival. It closes hold on its
@@ -897,31 +986,71 @@ Targets
 -------
 
 All targets are at SS, 0.63 V and 100 C with OCV, and hold is also checked at
-FF. The lane has been routed and run through sign-off. Of the targets that
-span both levels, only the drop in the worst shift period has been measured,
-on the routed top.
+FF. Every figure below comes from the release run, ``make signoff`` on a
+clean checkout of 82b380d brought forward to 3e8b981, which built the lane
+as run L7 and the top as run T7. Figures that span both levels come from
+the project's own checks on those two runs together.
 
-=====================  ==========================  =========================================  =============================
-Target                 Limit                       Measured                                   Source
-=====================  ==========================  =========================================  =============================
-Insertion delay        595 ps                      Lane 184 ps of its 240 ps (estimate), top  ``make lane-final``
-                                                   not measured
-Skew                   100 ps                      Lane 29 ps of its 50 ps (estimate), top    Fourth lane sign-off run
-                                                   not measured
-SLVT cells             At most 35%                 Lane 4.68%                                 ``make vt-check``
-Hold buffers           Under 8% of cell area       Lane 5.59%                                 ``make vt-check``
-Lane utilization       54%                         54.6% placed, 57% routed                   Floorplan check,
-                                                                                              ``make lane-final``
-Channels               At most 12 um               11.952 um                                  ``make top-floorplan``
-Static IR drop         3% at 1.25 times peak       Lane 0.265% of its 0.4% (estimate), top    Fourth lane sign-off run
-                                                   not measured
-Static IR drop, shift  3% in the worst shift       Sum 0.846%, lane 0.119%, top 0.730%, the   ``make shift-ir``
-                       period                      worst rail of each (estimate)
-Shift toggles          A quarter of flops an edge  23.2% at most by construction, block run   ``make scan-map``,
-                                                   not made                                   ``make scan-sim-lane``
-Sustained rate         16 cycles per two ops       16.00                                      ``workload`` run
-Reallocation           4 cycles                    4                                          ``realloc`` run
-=====================  ==========================  =========================================  =============================
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run, check
+   * - Insertion delay
+     - 595 ps
+     - 536.4 ps in func and 567.2 ps in capture at SS, 373.3 ps and
+       392.4 ps at FF. Lane alone 185.6 ps of its 240 ps (estimate)
+     - ``make flat-timing`` on T7 with the L7 lanes, ``make lane-final``
+       on L7
+   * - Skew
+     - 100 ps
+     - 80.7 ps at most over the modes and corners (58.5 ps in func at SS).
+       Lane alone 25.5 ps of its 50 ps (estimate)
+     - ``make flat-timing`` on T7 with the L7 lanes, L7 sign-off
+   * - Setup and hold across both levels
+     - No negative slack
+     - Setup +0.4 ps (capture, SS), hold +8.8 ps (FF)
+     - ``make flat-timing`` on T7 with the L7 lanes
+   * - SLVT cells
+     - At most 35%
+     - Lane 2.27%, top 4.02%, block 2.48%
+     - ``make vt-check`` on L7 and T7
+   * - Hold buffers
+     - Under 8% of cell area
+     - Lane 5.75%, top 3.14%, block 5.50%
+     - ``make vt-check`` on L7 and T7
+   * - Lane utilization
+     - 54%
+     - 54.6% placed, 57.5% routed
+     - Floorplan check and sign-off on L7
+   * - Channels
+     - At most 12 um
+     - 11.952 um
+     - Final DEF of T7, floorplan check
+   * - Static IR drop
+     - 3% at 1.25 times peak
+     - Lane 0.265% of its 0.4%, top 1.58% on VDD and 1.56% on VSS of its
+       2.0% (estimates)
+     - L7 and T7 sign-off
+   * - Static IR drop, shift
+     - 3% in the worst shift period
+     - Sum 0.846%, lane 0.119%, top 0.730%, the worst rail of each
+       (estimate)
+     - ``make shift-ir`` on L7 and T7
+   * - Shift toggles
+     - A quarter of the flops on one edge
+     - 13,746 of 59,154 flops on the worst edge (quarter 14,788)
+     - ``make scan-sim-top`` on T7 with the L7 lanes
+   * - Sustained rate
+     - 16 cycles per two operations
+     - 16.00
+     - ``workload`` run, L7 and T7 sign-off
+   * - Reallocation
+     - 4 cycles
+     - 4
+     - ``realloc`` run, L7 and T7 sign-off
 
 Changes after the reviews
 -------------------------
@@ -930,14 +1059,22 @@ The architecture was reviewed twice before design work. Five fixes of the
 second review are part of this specification: the ``fu_credit`` inputs, the
 load grant before each load writeback, the load unit's rule of granting a
 credit only with its next group's data, the stretched AXI reset, and the
-scan phase counter's cleared start. The stretched AXI reset leaves the AXI
-outputs unknown after a reset of both domains (section Resets), so that fix
-is incomplete. The sixth case, the single capture pulse of the AXI flops,
-stays open.
+scan phase counter's cleared start. Section Resets gives the state of the
+AXI outputs after a reset of both domains, which the stretched AXI reset
+was meant to define. The sixth case, the single capture pulse of the AXI
+flops, stays open.
 
 Two later changes are also part of it. The protocol models added the pickup
 rule, the pending early commit and the release with no register stage. The
 lane as built moves commands into bundle queues, reserves writeback entries
 when a bundle forms, delays pipe B by one cycle and orders the reads within
-a pipe, which brings the sustained rate to 16 cycles. The
-:doc:`design_review` lists every case with its test and state.
+a pipe, which brings the sustained rate to 16 cycles.
+
+The layout runs changed three more things. Both resets now assert with their
+pins and are released through their synchronizers (run T6), because a lane
+whose reset register powered up high acted on a random command at the first
+edge. The gate of the top's phase clock opens in slot 1, so every phase clock
+rests low while ``scan_clk`` is held low (section Modes). The planned size of
+the top went from 16,000 to 21,000 cells, the size that synthesis gives
+(section Size of the top). The :doc:`design_review` lists every case with
+its test and state.
