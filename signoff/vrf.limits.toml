@@ -79,3 +79,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_pair_cycles"
 max = 16.0
+
+# Outline at RTL freeze: eight 54% lanes, 12 um channels, the south strip and the north band
+[[goal]]
+figure = "die_area_um2"
+max = 164500

@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: the lane's core sized for 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14540
