@@ -58,7 +58,7 @@ $(eval $(call lane_stage,10_detailed_route,$(LANE)/09_global_route.odb $(COMMON)
   $(LANE_SDC)))
 $(eval $(call lane_step,11_final,flow/lane/11_final.tcl,$(LANE)/10_detailed_route.odb $(COMMON)/asap7.tcl \
   $(COMMON)/clock.tcl $(COMMON)/netlist.tcl \
-  $(COMMON)/timing.tcl $(LANE_SDC),$(LANE)/final.odb))
+  $(COMMON)/timing.tcl $(COMMON)/parasitics.tcl $(COMMON)/extract.tcl $(LANE_SDC),$(LANE)/final.odb))
 
 # GDS from the final DEF and the kit's cell layouts
 $(LANE)/final.gds: $(LANE)/final.odb flow/lane/12_gds.py

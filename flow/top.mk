@@ -16,6 +16,7 @@ TOP_SDC = $(sort $(wildcard constraints/vrf/*.sdc))
 TOP_LANE_SS = $(LANE)/vrf_lane.lef $(LANE)/vrf_lane_SS.lib
 TOP_LANE_VIEWS = $(LANE)/vrf_lane_SS.lib $(LANE)/vrf_lane_FF.lib
 TOP_TIMED = flow/common/asap7.tcl flow/common/timing.tcl $(TOP_SDC)
+TOP_EXTRACT = flow/common/parasitics.tcl flow/common/extract.tcl
 
 .PHONY: top-floorplan top-place top-picture top-cts top-route top-eco top-final top-gds top-routed-picture top-force
 top-floorplan: $(TOP)/02_power.odb
@@ -54,10 +55,13 @@ $(eval $(call top_step,07_clock_tree,$(TOP)/06_detail_place.odb $(TOP_LANE_VIEWS
   flow/common/pins.tcl flow/common/clock.tcl flow/common/trunk.tcl flow/top/band.tcl tools/pnr_hooks.tcl $(TOP_TIMED)))
 $(eval $(call top_step,08_global_route,$(TOP)/07_clock_tree.odb $(TOP_LANE_VIEWS) flow/top/band.tcl $(TOP_TIMED)))
 $(eval $(call top_step,09_detailed_route,$(TOP)/08_global_route.odb $(TOP_LANE_VIEWS) $(TOP_TIMED)))
-$(eval $(call top_step,09_eco,$(TOP)/09_detailed_route.odb $(TOP_LANE_VIEWS) flow/top/band.tcl $(TOP_TIMED)))
+$(eval $(call top_step,09_eco,$(TOP)/09_detailed_route.odb $(TOP)/09_detailed_route.def $(TOP_LANE_VIEWS) $(LANE)/vrf_lane.lef \
+  flow/top/band.tcl $(TOP_EXTRACT) $(TOP_TIMED)))
+
+$(TOP)/09_detailed_route.def: $(TOP)/09_detailed_route.odb
 
 # The final stage writes final.odb, not 10_final.odb.
-$(TOP)/10_final.inputs.md5: top-force $(TOP)/09_eco.odb $(TOP_LANE_VIEWS) flow/common/netlist.tcl \
+$(TOP)/10_final.inputs.md5: top-force $(TOP)/09_eco.odb $(TOP_LANE_VIEWS) $(LANE)/vrf_lane.lef $(TOP_EXTRACT) flow/common/netlist.tcl \
   flow/common/clock.tcl $(TOP_TIMED)
 	@mkdir -p $(@D)
 	@{ $(PNR_VERSION); md5sum flow/top/10_final.tcl $(filter-out top-force,$^); } > $@.new

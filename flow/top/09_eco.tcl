@@ -3,6 +3,7 @@
 source flow/common/asap7.tcl
 source flow/common/timing.tcl
 source flow/top/band.tcl
+source flow/common/parasitics.tcl
 
 set build $::env(BUILD)/vrf
 set lane_views $::env(BUILD)/vrf_lane
@@ -30,8 +31,7 @@ set_asap7_rc
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICGx1_* *DC_ASAP7* DHL* DLL*}
 
 # Timing on the routed wires
-extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
-write_spef $reports/routed.spef
+extract_routed $build/09_detailed_route.def $reports/routed.spef $lane_views/vrf_lane.lef
 read_spef $reports/routed.spef
 reread_modes constraints/vrf $modes
 report_scenes $scenes $reports
@@ -100,8 +100,8 @@ detailed_route -output_drc $reports/drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # Timing after the repair, on extracted wires
-extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
-write_spef $reports/repaired.spef
+write_def $reports/repaired.def
+extract_routed $reports/repaired.def $reports/repaired.spef $lane_views/vrf_lane.lef
 read_spef $reports/repaired.spef
 reread_modes constraints/vrf $modes
 report_scenes $scenes $reports

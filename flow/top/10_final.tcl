@@ -4,6 +4,7 @@ source flow/common/asap7.tcl
 source flow/common/timing.tcl
 source flow/common/clock.tcl
 source flow/common/netlist.tcl
+source flow/common/parasitics.tcl
 
 set build $::env(BUILD)/vrf
 set lane_views $::env(BUILD)/vrf_lane
@@ -46,8 +47,7 @@ foreach mode $modes {
     lappend scenes ${mode}_$corner
   }
 }
-extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
-write_spef $build/final.spef
+extract_routed $build/final.def $build/final.spef $lane_views/vrf_lane.lef
 read_spef $build/final.spef
 reread_modes constraints/vrf $modes
 report_scenes $scenes $reports
