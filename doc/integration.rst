@@ -3,7 +3,7 @@ Talkeetna-VRF integration notes
 
 Talkeetna-VRF is the vector rename and register-file block of one core, and
 each of the 16 cores carries one beside its vector units. It is a hard block
-of 771.444 um by 214.110 um in ASAP7, with its eight lanes along the north
+of 767.988 um by 214.110 um in ASAP7, with its eight lanes along the north
 edge facing the functional units, dispatch and commit on the south edge, and
 AXI4-Lite on the west edge. It takes one supply from a bump array over its
 whole area. The behaviour at the ports is specified in the :doc:`interface`,
@@ -15,7 +15,12 @@ Ports by edge
 
 Budgets are at SS with OCV, counted from the mean clock arrival at the
 block's registers, with every input driven by ``BUFx2_ASAP7_75t_R`` and every
-output loading 10 fF. Every port has a buffer inside the block.
+output loading 10 fF. Every port has a buffer inside the block. The table
+gives the budgets of func and capture mode. In shift mode the scan pins have
+1,000 ps each way, counted from the mean arrival of ``scan_clk`` at its
+registers, and the functional ports, which the tester neither drives nor
+reads while shifting, take the same 1,000 ps. These are the block's
+constraints, which sign-off checked in all three modes on T7.
 
 =======================  ===========================  =====  ===================================
 Edge                     Ports                        Dir    Budget
@@ -25,38 +30,65 @@ North, over lane ``L``   Lane ``L``'s ``opnd_*``,     out    470 ps output delay
 North, over lane ``L``   Lane ``L``'s ``wb_*``, 240   in     530 ps input delay on ``clk``
                          bits
 South, centre            ``disp_*``, 22 bits          in     590 ps input delay on ``clk``
-South, centre            ``fu_credit``, 3 bits        in     590 ps input delay on ``clk``
+South, centre            ``fu_credit``, 3 bits        in     590 ps input delay on ``clk``, the
+                                                             dispatch budget
 South, centre            ``disp_ready``               out    590 ps output delay on ``clk``
 South, centre            ``commit_valid``             in     645 ps input delay on ``clk``
-South, west end          ``scan_clk``, ``scan_en``,   in     Shift-mode constraints
-                         ``test_mode``,
-                         ``scan_in[15:0]``
-South, west end          ``scan_out[15:0]``           out    Shift-mode constraints
+South, west end          ``scan_clk``, ``scan_en``,   in     Static outside shift. ``scan_in``
+                         ``test_mode``,                      keeps a 100 ps input delay on
+                         ``scan_in[15:0]``                   ``clk`` to bound its paths
+South, west end          ``scan_out[15:0]``           out    Static outside shift, 100 ps output
+                                                             delay on ``clk``
 West                     ``s_axi_*``, 71 in and 41    both   1,180 ps each way on ``axi_clk``
                          out
-West                     ``axi_phase``                out    590 ps output delay on ``clk``
-West                     ``rst_n``, ``axi_rst_n``     in     Asynchronous
+West                     ``axi_phase``                out    590 ps output delay on ``clk``, the
+                                                             dispatch budget
+West                     ``rst_n``, ``axi_rst_n``     in     Asynchronous, at most 1,176 ps
+                                                             to the synchronizers
 West, south end          ``clk``                      in     Clock, see below
 =======================  ===========================  =====  ===================================
 
-Lane ``L`` spans x = 97.920L to 97.920L + 85.968 um, and its 722 ports sit
-on the die edge directly above its own pins, 0.113 um apart on average and
-alternating between M3 and M5, grouped by pipe. The per-lane fields are packed
-as the interface gives, at ``[L*W +: W]`` of each vector. Pins on the north
-and south edges are on M3 and M5, and pins on the west edge on M4 and M6. The
-block uses every metal layer over its area, M1 to M7 for signals and M8 and
-M9 for power, so chip wiring goes around it.
+Lane ``L`` spans x = 97.488L to 97.488L + 85.536 um and y = 39.960 to
+208.980 um (final DEF of T7), and its 722 ports sit on the die edge directly
+above its own pins, 0.113 um apart on average and alternating between M3 and
+M5, grouped by pipe. The north pins of lane 0 start at x = 2.097 um and those
+of lane 7 end at x = 765.852 um. The per-lane fields are packed as the
+interface gives, at ``[L*W +: W]`` of each vector. The dispatch, commit and
+``fu_credit`` pins lie at x = 378.0 to 390.0 um on the south edge, and the
+scan pins at x = 4.0 to 16.0 um. Pins on the north and south edges are on M3
+and M5, and pins on the west edge on M4 and M6, with ``clk`` on M6 at
+y = 2.0 um and the AXI pins between y = 4.8 and 36.0 um.
+
+The block uses every metal layer over its area, M1 to M7 for signals and M8
+and M9 for power, and the top's LEF blocks M1 to M9 over the whole outline.
+Chip wiring therefore goes around the block, and only the M9 power pins may
+be connected from above.
 
 Clocks
 ------
 
 ``clk`` is the core clock, 850 MHz (1.176 ns), entering at the southwest
-corner. Insertion from the ``clk`` pin to every register and SRAM clock pin
-must stay within 595 ps, and skew across them within 100 ps. Inside a lane
-the mean insertion is 184 ps at SS and the skew 29 ps (estimates from the
-routed lane), and the figures across the whole block are not yet measured.
-Port budgets count from the mean arrival, so the chip times its side of each
-port against its own register clocks plus that insertion.
+corner on M6. Insertion from the ``clk`` pin to every register and SRAM clock
+pin must stay within 595 ps, and skew across them within 100 ps. Flat timing
+of the routed top with its routed lanes (``make flat-timing`` on T7 with the
+L7 lanes) measures them over all 59,207 clock sinks:
+
+=======  ======  =========  =========  =======
+Mode     Corner  Earliest   Latest     Skew
+=======  ======  =========  =========  =======
+func     SS      410.0 ps   536.4 ps   58.5 ps
+func     FF      267.5 ps   373.3 ps   62.3 ps
+capture  SS      433.2 ps   567.2 ps   63.6 ps
+capture  FF      267.5 ps   392.4 ps   80.7 ps
+=======  ======  =========  =========  =======
+
+The latest arrival is the insertion that the 595 ps limit applies to, and
+skew is the spread of the arrivals taken midway between early and late.
+Port budgets count from the mean arrival of ``clk`` at the block's
+registers, which sign-off puts at 464.7 ps in func and 494.0 ps in capture
+at SS, and at 316.0 ps and 333.8 ps at FF (T7). The chip times its side of
+each port against its own register clocks and that arrival. The figures
+rest on the macro's typical-only timing view and are estimates.
 
 ``axi_clk`` is ``clk`` divided by two inside the block, from the same tree.
 The ``s_axi_`` ports are sampled and launched on the rising ``clk`` edges that
@@ -73,9 +105,12 @@ Resets
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are
 active low and may be asserted and released at any time, in any order. Each
-passes a two-flop synchronizer on ``clk``, so ``clk`` must run while a reset
-is asserted, and the reset takes effect a few cycles after the pin falls. Hold
-each reset low for at least 16 ``clk`` cycles.
+takes effect as soon as its pin falls and is released through a two-flop
+synchronizer on ``clk``, on the second ``clk`` edge after the pin rises. The
+logic behind them resets synchronously, so ``clk`` must run while a reset is
+low, and each reset must stay low for at least four ``clk`` cycles. At power
+up, hold both resets low for at least four cycles of a running ``clk`` with
+``test_mode``, ``scan_en`` and ``scan_clk`` low, then release them.
 
 A reset of one domain alone leaves the other working, and no port accepts a
 transfer while the logic behind it is in reset. During a core reset,
@@ -96,13 +131,15 @@ resets directly.
 Scan
 ----
 
+In functional use ``test_mode``, ``scan_en`` and ``scan_clk`` are held low.
 ``test_mode`` is held high for the whole test. The block has 40 chains on
 16 pin pairs. ``scan_in[c]`` and ``scan_out[c]`` for ``c`` from 0 to 7 serve
 chain ``c`` of each of the four lane pairs in turn, and pins 8 to 15 serve the
 top's eight chains. A pair's chain ``c`` runs through chain ``c`` of its even
-lane and then of its odd lane, 1,718 flops in all. The top's chains have
-519 or 520 flops (``make scan-map`` gives each), and a chain of 519 flops
-unloads the complement of what was loaded.
+lane and then of its odd lane, 1,718 flops in all. Seven of the top's chains
+have 520 flops, and its chain 7 (``scan_in[15]`` to ``scan_out[15]``) has 519
+and unloads the complement of what was loaded (``make scan-map`` on L7 and
+T7).
 
 To load and unload:
 
@@ -117,8 +154,12 @@ To load and unload:
 #. Drive ``scan_in[15:8]`` and strobe ``scan_out[15:8]`` once every four
    periods, before the top's falling edge.
 #. Stop ``scan_clk`` low after the top's last falling edge. A full load is
-   1,718 rounds of four periods, 6,872 ``scan_clk`` periods, and the top's
-   chains take 1,186 leading padding bits.
+   1,718 rounds of four periods, 6,872 ``scan_clk`` periods. The top
+   shifts once a round, so its chains of 520 flops take 1,198 leading
+   padding bits and its chain of 519 takes 1,199.
+
+The block's shift simulation (``make scan-sim-top`` on T7 with the L7 lanes)
+loads and unloads every chain in this order and passed in the release run.
 
 To capture, keep ``scan_clk`` low, keep ``clk`` running at 850 MHz, and
 lower ``scan_en``. Every lane pair and the top then receive exactly two
@@ -151,17 +192,25 @@ inverted    ``yes`` when the chain delivers the complement of what entered
 
 The order of the flops in each chain is in the netlist. The kit's scan flops
 have only an inverted output, so every link of a chain inverts, and a chain
-shifts in the complement of every other bit. Every chain of the block has an
-even length, and the map reads ``no`` for each.
+shifts in the complement of every other bit. Every lane pair chain has an
+even length, and the map reads ``no`` for it. The top's chain 7 has an odd
+length, and the map reads ``yes``.
 
 Power
 -----
 
-The block has one supply, VDD, with ground VSS. Its VDD and VSS pins are
-landing pads on M9 under a bump array of 50 um pitch over the whole block,
-VDD and VSS alternating as a checkerboard, so each rail has one bump per
-5,000 um2. The pad positions are in the top's LEF. The block's grid runs on
-M8 and M9 in the top and on M6 and below in the lanes.
+The block has one supply, VDD, with ground VSS. Its VDD and VSS pins in the
+top's LEF are its M9 straps, 1.6 um wide over the block's full height, a
+VDD and a VSS strap in every 6.4 um. The block was analysed with a bump
+array of 50 um pitch over the whole block, VDD and VSS alternating as a
+checkerboard, 30 bumps a rail, each landing on a 16 um pad over the straps
+of its own rail. The bump centres are at x = 33.994 + 50i um (i from 0 to
+14) and y = 32.055 + 50j um (j from 0 to 3). A bump is VDD where i + j is
+even and VSS where it is odd, so the southwest bump at (33.994, 32.055) is
+VDD. These positions come from the top's power-grid stage of T7, which also
+gives sign-off its feed points, and the chip's bumps must stand there for
+the drops below to hold. The block's grid runs on M8 and M9 in the top and
+on M6 and below in the lanes.
 
 Static IR drop inside the block is budgeted at 2.4% of 0.63 V at peak power
 (0.4% in a lane and 2.0% from the bumps to the lane power pins), which is 3%
@@ -198,15 +247,32 @@ reads without the project's constraint files.
 Not yet signed off
 ------------------
 
-Both levels are routed. The lane passes sign-off in every mode. The top
-passes every check but the placement check, which stops inside the sign-off
-command on the top's rows and gives no verdict. The router's own placement
-check on the top's final DEF (``make placement-check``) is clean. In
-particular:
+The block is not signed off. Both levels are routed, and in the release run
+the lane ended its sign-off run in SIGNOFF PASS (L7) and the top in SIGNOFF
+OPEN (T7). The top passed every check but the placement check, whose
+placement-legality item stops inside the sign-off command on the top's rows
+and gives no verdict, a fault of the command that stands as a 'tool:' row in
+the pending list. The router's own placement check (``make
+placement-check``) is clean on both final DEFs, 214,338 cells of the lane
+and 1,021,686 of the top with fill, and refuses a top with one cell half a
+site off. The open items and weak points, each with its figure:
 
-* The block is not signed off while that check gives no verdict.
+* Placement legality of the top has no verdict from sign-off, as above.
 * Every figure that rests on the ``fakeram7_128x64`` macro, whose timing view
   is typical only, is an estimate, and so is its 1.5 mW for IR analysis.
-* Transition faults inside the AXI domain are not tested.
-* The budgets of ``fu_credit`` and ``axi_phase`` are in the block's
-  constraints but not among its locked targets.
+* Transition faults inside the AXI domain are not tested, because capture
+  gives the AXI flops one ``clk`` pulse of the two. Their stuck-at faults are.
+* The budgets of ``fu_credit`` and ``axi_phase`` (590 ps each, the dispatch
+  budget) are in the block's constraints but not among its locked targets.
+* Margins are thin. Hold at FF is +6.4 ps in capture and +8.9 ps in func in
+  the top's sign-off (T7), on the writeback inputs into the lanes, and flat
+  setup is +0.4 ps in capture at SS on the writeback tags into the lanes'
+  status registers (``make flat-timing``).
+* A long load miss stops both arithmetic pipes for its whole length. The
+  ``load_miss`` run measures a gap of 300 cycles in the pipes for a miss of
+  300 cycles.
+* The resets' functional-mode crossing is taken on its written reason in
+  the sign-off configuration, not checked, because the resets assert
+  asynchronously into synchronous logic.
+* Mutants caught are 90.0% in the lane (27 of 30) and 96.7% in the top (29
+  of 30), above the 85% required, in the L7 and T7 sign-off runs.
