@@ -11,7 +11,12 @@ fix below is part of the :doc:`specification`.
 Tests are the testbench's runs, named by their plusargs (``+test=NAME``) and
 run by ``make bench`` on the RTL. Flow and sign-off runs are named by their
 make target or by the sign-off run. The state says "passes" with the runs
-that passed, or "open" with what failed or has not run.
+that passed, or "open" with what failed or has not run. Every state below is
+that of the release run (``make signoff`` on a clean checkout of 82b380d
+brought forward to 3e8b981), in which the sign-off runs of the lane (L7) and
+the top (T7) passed all twelve bench runs on the RTL and on the netlists,
+and the own checks ran on L7 and T7. The protocol models (``make model``)
+run outside it.
 
 First review
 ------------
@@ -35,7 +40,7 @@ First review
      - The destination in rename's second stage is bypassed to the sources
        and old mapping read in the first stage.
      - ``+test=rename``, and the pipeline model under ``make model``
-     - Passes (``rename``, ``make model``)
+     - Passes (``rename`` in the L7 and T7 sign-off runs, ``make model``)
    * - 1.2
      - Credits per collector entry loop for about eight cycles. At
        ``OPC_DEPTH`` = 4 a port moves 4 groups in 8 cycles, so two
@@ -46,7 +51,8 @@ First review
        bundle forms.
      - ``+test=workload`` (``pair_cycles`` against the goal of 16),
        ``+test=conflict_free``
-     - Passes (``workload`` and ``conflict_free``, 16.00 each)
+     - Passes (``workload`` and ``conflict_free``, 16 cycles a pair in the
+       L7 and T7 sign-off runs)
    * - 1.3
      - A short operation writes only some of the 16 groups, so the others
        keep their in-flight bits and the register is never released. After
@@ -56,7 +62,7 @@ First review
        the old destination value.
      - ``+test=masked``, ``+test=realloc`` (free count back to 32 when
        idle)
-     - Passes (``masked``, ``realloc``)
+     - Passes (``masked``, ``realloc`` with 4 cycles, L7 and T7 sign-off)
    * - 1.4
      - The in-flight bit cleared only after the bank write, so a reader could
        never find its group in a writeback buffer, and the bypass was dead
@@ -68,7 +74,7 @@ First review
        ``ERROR.lane``.
      - ``+test=bypass``, with the bypass's use measured. ``ERROR`` must be
        clear at the end of every run.
-     - Passes (``bypass``)
+     - Passes (``bypass``, L7 and T7 sign-off)
    * - 1.5
      - A masked load into ``v1`` had no port to read the old ``v1``, so
        masked-off elements took whatever the W2 entry held.
@@ -76,7 +82,7 @@ First review
      - R6 reads ``v0`` and then the old destination of a masked or short
        load, into the W2 entry.
      - ``+test=masked``
-     - Passes (``masked``)
+     - Passes (``masked``, L7 and T7 sign-off)
    * - 1.6
      - With ``scan_clk`` stopped for capture, a glitch-free clock mux never
        leaves the phase clock and its synchronizer swallows both ``clk``
@@ -87,11 +93,13 @@ First review
        clocks are low.
      - Shift, capture and shift simulation of the netlist, and the
        ``slack`` check in capture mode
-     - Passes. ``make scan-sim-top`` on the routed T6 loads every chain of
-       the block, gives each controller's two ``clk`` pulses in capture and
-       checks the unload, and sign-off's ``slack`` check passes in capture
-       mode at SS and FF. ``scan_phase_top`` rested high after a whole round
-       until its gate was moved to slot 1 (specification, section Modes).
+     - Passes. ``make scan-sim-top`` on T7 with the L7 lanes loads every
+       chain of the block, gives each controller's two ``clk`` pulses in
+       capture and checks the unload, and sign-off's ``slack`` check passes
+       in capture mode at SS, TT and FF (T7). The bench run
+       ``both_resets,capture`` passes in the L7 and T7 sign-off runs.
+       ``scan_phase_top`` rested high after a whole round until its gate was
+       moved to slot 1 (specification, section Modes).
    * - 1.7
      - A core reset alone stopped the AXI divider, so the AXI domain froze.
        The interconnect could also restart its own divider a ``clk`` cycle
@@ -103,7 +111,7 @@ First review
      - ``+test=core_reset`` and ``+test=axi_reset`` in mid-traffic, with
        an access in the first cycle after each reset and ``axi_phase``
        checked for its period
-     - Passes (``core_reset``, ``axi_reset``)
+     - Passes (``core_reset``, ``axi_reset``, L7 and T7 sign-off)
    * - 1.8
      - With the sequencer queue one slot short, two instructions accepted in
        consecutive cycles leave the second with no slot. Stores alone could
@@ -112,7 +120,7 @@ First review
      - ``disp_ready`` reserves registers, queue slots and history entries
        from acceptance.
      - ``+test=limits``, checking the cycle in which ready falls
-     - Passes (``limits``)
+     - Passes (``limits``, L7 and T7 sign-off)
    * - 1.9
      - ``scan_out`` showed the pair that had just shifted. Its select moved
        before that pair's clock arrived, so the pin changed twice in a slot.
@@ -120,9 +128,9 @@ First review
      - ``scan_out`` shows the pair that shifts next.
      - Shift simulation of the block (one strobe per slot), and the
        ``slack`` check in shift mode at SS and FF
-     - Passes. ``make scan-sim-top`` on T6 unloads every pair through
-       ``scan_out``, and the ``slack`` check passes in shift mode at SS and
-       FF.
+     - Passes. ``make scan-sim-top`` on T7 with the L7 lanes unloads every
+       pair through ``scan_out``, and the ``slack`` check passes in shift
+       mode at SS, TT and FF (T7).
    * - 1.10
      - About 5,900 ``opnd_`` and ``wb_`` ports sat over lanes that block M1
        to M6, with no room for their port buffers.
@@ -133,7 +141,8 @@ First review
        ``make ci``
      - Passes. The band is 5.130 um and holds all 5,776 port buffers, and
        hold buffers between them and the lane pins stay in it. The routed
-       top has no router violation and passes ``electrical`` (run T6).
+       top has no router violation and passes ``electrical`` in every mode
+       and corner (T7).
    * - 1.11
      - Port budgets at the top count from the top's registers, which must
        sit at the lanes' mean arrival. A 330 ps trunk and a 260 to 300 ps
@@ -143,11 +152,10 @@ First review
        balanced to the lanes' mean, and lanes close hold against -50 ps of
        input delay.
      - Flat timing script and hold-buffer share
-     - Passes. ``make flat-timing`` on T6 gives 546.0 ps of insertion in
-       func and 576.5 ps in capture at SS, and a skew of 84.4 ps at most.
-       The lane pins came out 20 ps over their 290 ps budget, which the
-       lane's spare absorbs. ``make vt-check`` gives 5.5% hold buffers over
-       the block.
+     - Passes. ``make flat-timing`` on T7 with the L7 lanes gives 536.4 ps
+       of insertion in func and 567.2 ps in capture at SS, a skew of
+       80.7 ps at most, and hold +8.8 ps at FF. ``make vt-check`` gives
+       5.50% hold buffers over the block (L7 and T7).
    * - 1.12
      - The IR split gave the lane more drop than it uses and the top less.
        The checkerboard gives each rail half the bump density of a case that
@@ -185,8 +193,9 @@ Second review
      - The block sends a load grant on R6, which reserves a W2 entry, before
        each load writeback, and each grant spends a load/store credit.
      - ``+test=masked``, ``+test=store_stall``
-     - Passes (``masked``, ``store_stall``). The ``lockstep`` run drives a
-       writeback whose tag names no entry and checks ``ERROR.lane``.
+     - Passes (``masked``, ``store_stall``, L7 and T7 sign-off). The
+       ``lockstep`` run drives a writeback whose tag names no entry and
+       checks ``ERROR.lane``.
    * - 2.2
      - Operand outputs have no ready, so a functional unit that stalls loses
        the bundles that keep arriving.
@@ -194,7 +203,7 @@ Second review
      - ``fu_credit`` inputs, one for each pipe and one for the load/store
        unit. A group is sent only against a credit.
      - ``+test=store_stall``, with credits withheld in mid-stream
-     - Passes (``store_stall``)
+     - Passes (``store_stall``, L7 and T7 sign-off)
    * - 2.3
      - With both resets asserted the divider stops, so ``axi_clk`` has no
        edge and the synchronous AXI reset never reaches the AXI flops. When
@@ -218,7 +227,8 @@ Second review
      - None. Transition faults inside the AXI domain are not tested, and
        stuck-at faults there are.
      - Shift, capture and shift simulation (stuck-at only)
-     - Open
+     - Open. ``make scan-sim-top`` on T7 tests the AXI flops for stuck-at
+       faults only, as planned.
    * - 2.5
      - A masked or short load that misses the cache holds W2 entries that
        its grants reserved. The lane then holds commands in its queue, and
@@ -228,11 +238,12 @@ Second review
      - The load unit grants a load/store credit only when it holds the data
        of its next group, so W2 entries are held briefly.
      - ``+test=masked``, ``+test=store_stall``, ``+test=load_miss``
-     - Open. ``load_miss`` passes: a masked and a short load miss for 300
-       cycles beside independent arithmetic, results are correct, and
-       dispatch, commits and releases go on. But the pipes' groups share
-       the load's commands, so both pipes still stop for the whole miss
-       (``miss_pipe_gap`` 300). The fix keeps W2 free, not the pipes.
+     - Open. ``load_miss`` passes in the L7 and T7 sign-off runs: a masked
+       and a short load miss for 300 cycles beside independent arithmetic,
+       results are correct, and dispatch, commits and releases go on. But
+       the pipes' groups share the load's commands, so both pipes still
+       stop for the whole miss (``miss_pipe_gap`` 300). The fix keeps W2
+       free, not the pipes.
    * - 2.6
      - The scan phase generator had no defined starting value, so the first
        ``scan_clk`` edge of a load could shift any pair, and the tester's bit
@@ -244,9 +255,9 @@ Second review
        phase clock rests low while the tester holds ``scan_clk`` low.
      - Shift simulation through every chain of the block, checked against
        the scan map
-     - Passes. ``make scan-sim-top`` on T6 shifts lanes 0 and 1 in the
-       first slot of every load, and every unload returns what was loaded
-       in the chain order read from the netlist.
+     - Passes. ``make scan-sim-top`` on T7 with the L7 lanes shifts lanes 0
+       and 1 in the first slot of every load, and every unload returns what
+       was loaded in the chain order read from the netlist.
 
 Found by the protocol models
 ----------------------------
@@ -273,4 +284,4 @@ Found by the protocol models
      - The pipeline model's ``PICKUP_CHECK`` variant under ``make model``,
        which must be rejected as a deadlock, and the testbench's
        protocol-model cases in ``+test=bypass``
-     - Passes (``make model``, ``bypass``)
+     - Passes (``make model``, ``bypass`` in the L7 and T7 sign-off runs)
