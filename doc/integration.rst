@@ -15,10 +15,10 @@ Ports by edge
 
 Budgets are at SS with OCV, counted from the mean clock arrival at the
 block's registers, with every input driven by ``BUFx2_ASAP7_75t_R`` and every
-output loading 10 fF. Every port has a buffer inside the block. The table
-gives the budgets of func and capture mode. In shift mode the scan pins have
-1,000 ps each way, counted from the mean arrival of ``scan_clk`` at its
-registers, and the functional ports, which the tester neither drives nor
+output loading 10 fF. Every port but ``clk`` has a buffer inside the block.
+The table gives the budgets of func and capture mode. In shift mode the scan
+pins have 1,000 ps each way, counted from the mean arrival of ``scan_clk`` at
+its registers, and the functional ports, which the tester neither drives nor
 reads while shifting, take the same 1,000 ps. These are the block's
 constraints, which sign-off checked in all three modes on T7.
 
