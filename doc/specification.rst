@@ -817,10 +817,10 @@ lane-final``) and 122.7 ps at FF (sign-off), in run L7. The split of 290 ps
 and 240 ps therefore holds, with about 55 ps to spare in the lane.
 These figures rest on the macro's typical-only view for its clock pin and
 are estimates. On the routed top (run T6) the trunk has nine cells from
-the pin to a lane, repeaters about 140 um apart on double-width M6 and M7,
-and the lane pins see the clock at 282 to 289 ps early and 326 to 334 ps
-late at SS, about 20 ps over the 290 ps budget, which the lanes' spare
-absorbs. Flat timing across both levels (``make flat-timing`` on T7 with the
+the pin to a lane, repeaters about 140 um apart on double-width M6 and M7.
+In T7 the lane pins see the clock at 274.0 to 280.8 ps early and 316.5 to
+324.2 ps late at SS (tree report of ``make top-gds``), 295 to 303 ps midway,
+up to 13 ps over the 290 ps budget, which the lanes' spare absorbs. Flat timing across both levels (``make flat-timing`` on T7 with the
 L7 lanes) gives an insertion of 536.4 ps in func and 567.2 ps in capture at
 SS, where every branch also passes its capture gate and test mux, and
 373.3 ps and 392.4 ps at FF. The skew is 58.5 ps in func and 63.6 ps in
