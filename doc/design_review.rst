@@ -154,8 +154,10 @@ First review
      - Flat timing script and hold-buffer share
      - Passes. ``make flat-timing`` on T7 with the L7 lanes gives 536.4 ps
        of insertion in func and 567.2 ps in capture at SS, a skew of
-       80.7 ps at most, and hold +8.8 ps at FF. ``make vt-check`` gives
-       5.50% hold buffers over the block (L7 and T7).
+       80.7 ps at most, and hold +8.8 ps at FF. The lane pins came out up
+       to 13 ps over their 290 ps budget, which the lane's spare absorbs.
+       ``make vt-check`` gives 5.50% hold buffers over the block (L7 and
+       T7).
    * - 1.12
      - The IR split gave the lane more drop than it uses and the top less.
        The checkerboard gives each rail half the bump density of a case that
