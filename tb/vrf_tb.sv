@@ -157,6 +157,9 @@ module vrf_tb;
   // junk on core inputs while the core is in reset
   bit reset_junk;
 
+  // simulation time of each cycle's falling edge
+  realtime cycle_time[MAX_CYCLES + 1];
+
   // capture in mid-traffic
   bit clock_held;
   logic phase_seen;
@@ -524,6 +527,7 @@ module vrf_tb;
         fail("watchdog", $sformatf("run still going after %0d cycles", MAX_CYCLES));
         finish_run();
       end
+      cycle_time[cycle] = $realtime;
       engine();
       phase_seen = axi_phase;
       ->stepped;
@@ -929,6 +933,8 @@ module vrf_tb;
     int first;
     real period[2];
     real pair;
+    longint window_start;
+    longint window_end;
     n = 40;
     first = 8;
     for (int p = 0; p < 2; p++) begin
@@ -953,6 +959,14 @@ module vrf_tb;
     $display("pipe A %0.2f and pipe B %0.2f cycles per operation over operations %0d to %0d (FU latency %0d, %s)",
              period[0], period[1], first, n - 1, latency, chained ? "chained" : "independent");
     $display("FIGURE pair_cycles %0.2f", pair);
+
+    // Power is taken over the same operations on both pipes, from the cycle in which the earlier
+    // of the two operations first - 1 completed to that in which the later of the two n - 1 did.
+    window_start = ops_a[first - 1].last_cycle < ops_b[first - 1].last_cycle ? ops_a[first - 1].last_cycle
+                                                                             : ops_b[first - 1].last_cycle;
+    window_end = ops_a[n - 1].last_cycle > ops_b[n - 1].last_cycle ? ops_a[n - 1].last_cycle : ops_b[n - 1].last_cycle;
+    $display("FIGURE power_from_ns %0.3f", cycle_time[window_start]);
+    $display("FIGURE power_to_ns %0.3f", cycle_time[window_end]);
     if (pair > 16.0)
       fail("sustained rate", $sformatf("%0.2f cycles per two full-length operations, the interface allows 16", pair));
   endtask
