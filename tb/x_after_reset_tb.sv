@@ -240,6 +240,9 @@ module x_after_reset_tb;
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
     axi_wait(AR_READY);
+    if (axi_responses == 0) begin
+      $display("X-CHECK first read taken in cycle %0d after both resets", cycle - 1);
+    end
     s_axi_arvalid = 1'b0;
     axi_wait(R_VALID);
     axi_responses++;
@@ -287,13 +290,15 @@ module x_after_reset_tb;
     s_axi_rready = 1'b1;
   end
 
-  // both resets for the specified time, then idle and light traffic
+  // both resets for the specified time, a read offered in the first cycle after them, then idle
+  // and light traffic
   initial begin
     repeat (RESET_CYCLES) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
     checking = 1'b1;
+    axi_read(12'h000);
 
     repeat (40) @(negedge clk);
     axi_read(12'h000);
@@ -329,7 +334,7 @@ module x_after_reset_tb;
     end
     if (unknown_cycles > 0) begin
       $error("X-CHECK FAIL: %0d of %0d cycles with an unknown control output", unknown_cycles, cycle);
-    end else if (a_bundles == 0 || b_bundles == 0 || ls_bundles == 0 || axi_responses < 4) begin
+    end else if (a_bundles == 0 || b_bundles == 0 || ls_bundles == 0 || axi_responses < 5) begin
       $error("X-CHECK FAIL: the traffic did not reach every pipe and the AXI slave");
     end else begin
       $display("X-CHECK PASS");
