@@ -220,7 +220,9 @@ Second review
        ready and valid outputs unknown for 4 cycles after both resets ended,
        because ``axi_clk`` had no edge while the divider was held. The AXI
        clock gate now passes every ``clk`` edge while both resets are
-       asserted.
+       asserted. ``make x-check`` offers a read in the first cycle after
+       both resets end, finds no ready or valid output unknown and sees the
+       read taken in cycle 13.
    * - 2.4
      - Capture gives two ``clk`` pulses, but the AXI flops sit behind the
        divider's gate and see only one, so no transition can be launched and

@@ -121,9 +121,11 @@ progress is dropped. After ``rst_n`` rises, ``disp_ready`` rises within 8
 cycles. The AXI slave accepts requests from eight ``clk`` cycles after
 the synchronized ``axi_rst_n`` is high and the divider runs.
 
-After a reset of both domains, the slave's ready and valid outputs are
-unknown for the first 4 ``clk`` cycles, because they are cleared only at an
-``axi_clk`` edge and the divider was stopped. This is open.
+After a reset of both domains, the slave's ready and valid outputs are low
+from the first cycle, because ``axi_clk`` follows every ``clk`` edge while
+both resets are asserted. A request offered in the first cycle after both
+resets end waits until the stretched AXI reset is over (taken in cycle 13 in
+``make x-check``, and no earlier than cycle 8 in the ``both_resets`` run).
 
 With ``test_mode`` high the synchronizers are bypassed and the pins drive the
 resets directly.

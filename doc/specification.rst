@@ -519,13 +519,16 @@ cycles.
 
 The ``s_axi_`` outputs come straight from registers on ``axi_clk``, and the
 reset clears them only at an ``axi_clk`` edge. They are not forced low while
-the internal AXI reset is active. During a reset of both domains ``axi_clk``
-has no edge, so these outputs keep what they held, which after power-up is
-unknown. ``make x-check`` shows ``s_axi_awready``, ``wready``, ``arready``,
-``bvalid``, ``rvalid``, ``bresp`` and ``rresp`` unknown in the first 4
-``clk`` cycles after both resets end. The rule that no port accepts a
-transfer during its reset is therefore not met by the AXI slave after a
-reset of both domains. This is open.
+the internal AXI reset is active. While both resets are asserted the divider
+is held, but the gate of ``axi_clk`` then passes every ``clk`` edge, so these
+registers take their reset all the same. ``make x-check`` offers a read in
+the first cycle after both resets end at power-up. No ``s_axi_`` ready or
+valid output is unknown in any cycle after the resets, and the read is taken
+in cycle 13, after the stretched reset. The ``both_resets`` run ends both
+resets together in mid-traffic with a read offered in the first cycle. It
+checks every ready and valid low until eight cycles after the resets end
+and the read taken no earlier, and it passes. So the AXI slave accepts no
+transfer during its reset after a reset of both domains either.
 
 Modes
 -----
