@@ -40,14 +40,13 @@ file rename -force $reports/summary.rpt $reports/summary_before.rpt
 # Scan and writeback inputs
 #
 # Each scan_in pin runs the length of the strip to a lane of every pair, and
-# its hold in shift mode at FF moved by up to 14 ps from the global routes to
-# the extracted wires (T5: +9.7 ps after repair, -4.4 ps routed), and
-# sign-off's extraction read these paths 5.7 ps shorter than ours in T3. The
-# writeback inputs go from their buffers in the north band straight into the
-# lanes, and sign-off read their hold at FF 11 ps below ours in T5 (-4.2 ps
-# against +7.2 ps, wb_tag[54] into lane 2 in capture mode). So these routed
-# paths are repaired once more with 15 ps in hand, and every other path only
-# where it misses.
+# the writeback inputs go from their buffers in the north band straight into
+# the lanes. Both are timed against the lanes' views, and their repair here
+# judges the new buffers' wires from global routes: in T5 the repaired scan_in
+# paths moved by up to 14 ps from those routes to the extracted wires (+9.7 ps
+# after repair, -4.4 ps routed). So these paths are repaired with 15 ps in
+# hand, and every other path only where it misses. The extraction itself now
+# matches sign-off's (flow/common/extract.tcl).
 set_mode shift
 set_input_delay {*}[at_mean_arrival scan_clk] -min -15 [get_ports scan_in*]
 foreach mode {func capture} {
