@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Every level rebuilt to GDS with its hand-off views, the sign-off runs of the
-# lane and the top, and the project's own checks. Each step runs even when one
-# before it failed; STEPS="x-check vt-check" runs only the steps named.
+# lane and the top, the project's own checks, and last the hand-off IR reports,
+# which take their figures from the sign-off runs and make shift-ir. Each step
+# runs even when one before it failed; STEPS="x-check vt-check" runs only the
+# steps named.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -10,7 +12,7 @@ threads="${THREADS:-8}"
 only="${STEPS:-}"
 logs="$build/signoff/logs"
 
-checks="x-check vt-check scan-map scan-sim-lane scan-sim-top flat-timing floorplan-check placement-check shift-ir lane-ir-estimate"
+checks="x-check vt-check scan-map scan-sim-lane scan-sim-top flat-timing floorplan-check placement-check shift-ir lane-ir-estimate handoff-ir"
 all_steps="build signoff-vrf_lane signoff-vrf $checks"
 for name in $only; do
   if [[ " $all_steps " != *" $name "* ]]; then
