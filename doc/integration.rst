@@ -236,15 +236,49 @@ Liberty     Timing views of the lane and the top at SS, TT and FF, one corner
 Netlist     Verilog of the lane and the top, with scan
 SPEF        Parasitics of the lane and the top
 SDC         One set per mode: func, shift and capture
-Reports     Timing per mode and corner, IR drop per level and in shift
+Timing      Per level and mode, setup at SS and hold at FF on the netlist and
+            SPEF above, and the flat timing of the block with insertion delay
+            and skew
+IR drop     Static drop per level and rail, at sign-off's workload power and
+            in the worst shift period
 Scan map    The phase-to-lane scan map above
 ==========  =====================================================================
 
-``make`` builds these views from the routed databases into
-``build/handoff/vrf_lane/`` and ``build/handoff/vrf/``, and ``make scan-map``
-writes the scan map, traced from the routed lane and top. Each SDC is
-written by the timer from the mode's constraints on the final netlist, so it
-reads without the project's constraint files.
+``make`` builds these views, the timing reports and the scan map from the
+routed databases into ``build/handoff/vrf_lane/`` and ``build/handoff/vrf/``.
+Each SDC is written by the timer from the mode's constraints on the final
+netlist, so it reads without the project's constraint files. The IR reports
+take the power and drop figures of the sign-off runs and of ``make
+shift-ir``, so ``make signoff`` writes them last (``make handoff-ir``). No IR
+report is written from figures that were taken on another layout.
+
+Each report begins with lines that name the script or sign-off run that made
+it, the layout files with their md5, the commit and the date. In the names
+below, ``LEVEL`` is ``vrf_lane`` or ``vrf`` and ``MODE`` is ``func``,
+``shift`` or ``capture``.
+
+============================  ==================================================
+File                          Content
+============================  ==================================================
+``LEVEL_MODE_setup_SS.rpt``   Worst and total setup slack, and the worst path
+                              of each clock and of each port group
+``LEVEL_MODE_hold_FF.rpt``    The same for hold
+``vrf_flat_timing.rpt``       Slack of every mode at SS and FF with the lanes'
+                              netlists under the top, insertion delay and skew
+                              of ``clk``, and the worst path of each clock
+``LEVEL_ir_func.rpt``         Sign-off's power on its workload and its drop on
+                              VDD and VSS
+``LEVEL_ir_shift.rpt``        The lane's drop at its worst shift edge, and at
+                              the top the drop of each slot on each rail with
+                              the lane's added
+``vrf_scan_map.csv``          The scan map, also as ``vrf_scan_map.rst``
+============================  ==================================================
+
+The top's timing reports time each lane by its Liberty view, so paths inside
+a lane appear only in the flat report. Sign-off extracts its own parasitics,
+so its slack can differ from these reports. On T7 the worst functional hold
+at FF on the writeback inputs reads +17.4 ps in ``vrf_func_hold_FF.rpt`` and
++8.9 ps in sign-off.
 
 Not yet signed off
 ------------------
