@@ -52,6 +52,16 @@ global_route -start_incremental
 # scan_in hold with 10 ps in hand in shift mode, as in the clock tree stage
 set_mode shift
 set_input_delay {*}[at_mean_arrival scan_clk] -min -10 [get_ports scan_in*]
+
+# The writeback inputs meet the lanes' clock at the end of the trunk, whose
+# routed wires the extraction reads slower than these estimates. In T8 their
+# hold at FF fell from +7.9 ps here to -8.6 ps routed (wb_tag[54] into lane 2,
+# capture mode), beyond what the hold repair of the routed top could mend, so
+# they are repaired here with 20 ps in hand.
+foreach mode {func capture} {
+  set_mode $mode
+  set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports wb_*]
+}
 set_mode func
 repair_design
 repair_timing -setup -setup_margin 5
