@@ -195,8 +195,9 @@ $(HANDOFF)/vrf/vrf_flat_timing.rpt: $(HANDOFF_FLAT)/flat_timing.log flow/handoff
 
 # Scan map
 #
-# scripts/scan_map.tcl traces the routed lane and top in a folder of its own,
-# and both of its files are linked into the top's hand-off folder.
+# scripts/scan_map.tcl traces the routed lane and top in a folder of its own.
+# The CSV is linked into the top's hand-off folder as it is, for the test
+# team's tools, and the table gets the reports' header lines as comments.
 HANDOFF_SCAN_MAP = $(TOP)/handoff/scan_map
 HANDOFF_SCAN_INPUTS = $(LANE)/final.def $(TOP)/final.def $(LANE)/vrf_lane.lef scripts/scan_map.tcl flow/common/asap7.tcl
 
@@ -211,7 +212,10 @@ $(HANDOFF)/vrf/vrf_scan_map.csv: $(TOP)/handoff/scan_map.inputs.md5
 	@LANE_DEF=$(LANE)/final.def TOP_DEF=$(TOP)/final.def LANE_LEF=$(LANE)/vrf_lane.lef MAP_DIR=$(HANDOFF_SCAN_MAP) \
 	  $(TIMER) scripts/scan_map.tcl > $(HANDOFF_SCAN_MAP)/scan_map.log 2>&1 || \
 	  { grep -e '^FAIL' -e '^SCAN MAP' $(HANDOFF_SCAN_MAP)/scan_map.log; exit 1; }
-	ln $(HANDOFF_SCAN_MAP)/scan_map.rst $(HANDOFF)/vrf/vrf_scan_map.rst
+	@{ echo ".. vrf phase-to-lane scan map"; echo ".. made by scripts/scan_map.tcl (make handoff)"; \
+	  for file in $(LANE)/final.def $(TOP)/final.def; do echo ".. layout $$(realpath $$file) md5 $$(md5sum < $$file | cut -d' ' -f1)"; done; \
+	  echo ".. commit $$(git rev-parse --short HEAD 2>/dev/null || echo none)"; echo ".. date $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	  echo; cat $(HANDOFF_SCAN_MAP)/scan_map.rst; } > $(HANDOFF)/vrf/vrf_scan_map.rst
 	ln $(HANDOFF_SCAN_MAP)/scan_map.csv $@
 
 $(HANDOFF)/vrf/vrf_scan_map.rst: $(HANDOFF)/vrf/vrf_scan_map.csv
