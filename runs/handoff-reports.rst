@@ -13,7 +13,8 @@ T7 (record ``release-signoff``), with these commands::
       handoff-timing COPY/handoff/vrf/vrf_scan_map.csv
     make BUILD=COPY handoff-ir
 
-The ``-o`` options keep make from building the layout again. The copy's stage
+The scan map's table was written again at 417fada, when it took the header
+lines. The ``-o`` options keep make from building the layout again. The copy's stage
 stamps name ``build/``, and the final stages of both levels have changed since
 the release (parasitics from the open extractor, bf3b93b), so make would
 otherwise have routed both levels again. The layout files are these:
@@ -157,9 +158,10 @@ IR reports with both bad inputs                                4.4 s
 Not done or not checked
 -----------------------
 
-* ``make signoff`` did not run with the new ``handoff-ir`` step, and
-  ``make handoff`` did not run as a whole on the copy. Its views were already
-  there from the release run.
+* ``make signoff`` did not run as a whole with the new ``handoff-ir`` step.
+  That step alone passed through ``scripts/signoff.sh`` (``STEPS=handoff-ir``,
+  4 s). ``make handoff`` did not run as a whole on the copy, whose views were
+  already there from the release run.
 * The functional drop is sign-off's, at the power of its workload, and against
   sign-off's per-level limit. The reports neither scale it to 1.25 times peak
   nor judge it. No drop is reported for capture.
