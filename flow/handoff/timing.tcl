@@ -72,8 +72,11 @@ proc read_corner_liberty {corner work} {
 # One corner a session, because with both loaded the fast scene took the
 # generated phase clocks' source latency of the slow one.
 read_asap7_lef
-set libraries [read_corner_liberty $corner $report.liberty]
+set failed [catch {read_corner_liberty $corner $report.liberty} libraries]
 file delete -force $report.liberty
+if {$failed} {
+  error $libraries
+}
 if {$level eq "vrf"} {
   read_lef $::env(LANE_VIEWS)/vrf_lane.lef
   read_liberty $::env(LANE_VIEWS)/vrf_lane_$corner.lib
