@@ -3,7 +3,7 @@ Hand-off reports on L7 and T7
 
 The hand-off now carries, beside the views, a timing report per level, mode
 and check, the flat timing of the block, an IR report per level in func and
-shift, and the scan map. We made them at commit 41b8b76 on a copy of the
+shift, and the scan map. We made them at commit cc8c34d on a copy of the
 release run's build folder, that is on the lane of run L7 and the top of run
 T7 (record ``release-signoff``), with these commands::
 
@@ -13,8 +13,10 @@ T7 (record ``release-signoff``), with these commands::
       handoff-timing COPY/handoff/vrf/vrf_scan_map.csv
     make BUILD=COPY handoff-ir
 
-The scan map's table was written again at 417fada, when it took the header
-lines. The ``-o`` options keep make from building the layout again. The copy's stage
+The flat run behind the flat report ran once, at 01:24 UTC before these
+commits, with the same ``scripts/flat_timing.tcl``, and make reuses it while
+its inputs stay the same. The ``-o`` options keep make from building the
+layout again. The copy's stage
 stamps name ``build/``, and the final stages of both levels have changed since
 the release (parasitics from the open extractor, bf3b93b), so make would
 otherwise have routed both levels again. The layout files are these:
@@ -96,7 +98,7 @@ Excerpts
 
     # vrf timing, mode func, setup at SS
     # made by flow/handoff/timing.tcl on the final netlist and its parasitics
-    # commit 41b8b76
+    # commit cc8c34d
     worst 27.7, total 0.0
     clock clk                        27.7  wb_tag[166] -> u_lane7/wb_tag[19]
     input disp_* (22)                84.2  disp_valid -> u_rename.r1_vd[1]$_DFFE_PP_/D
@@ -149,7 +151,7 @@ Run times
 Step                                                           Wall time
 =============================================================  ==============
 Flat timing at one thread                                      8 min 50 s
-Twelve timing reports and the bad clock, four jobs at a time   2 min 57 s
+Twelve timing reports and the bad clock, four jobs at a time   3 min 6 s
 One lane session, one top session                              40 s, 45-60 s
 Scan map                                                       16 s
 IR reports with both bad inputs                                4.4 s
