@@ -13,12 +13,11 @@ T7 (record ``release-signoff``), with these commands::
       handoff-timing COPY/handoff/vrf/vrf_scan_map.csv
     make BUILD=COPY handoff-ir
 
-The flat run behind the flat report ran once, at 01:24 UTC before these
-commits, with the same ``scripts/flat_timing.tcl``, and make reuses it while
-its inputs stay the same. The ``-o`` options keep make from building the
-layout again. The copy's stage
-stamps name ``build/``, and the final stages of both levels have changed since
-the release (parasitics from the open extractor, bf3b93b), so make would
+The flat run behind the flat report ran once, before these commits, with the
+same ``scripts/flat_timing.tcl``, and make reuses it while its inputs stay the
+same. The ``-o`` options keep make from building the layout again. The copy's
+stage stamps name ``build/``, and the final stages of both levels have changed
+since the release (parasitics from the open extractor, bf3b93b), so make would
 otherwise have routed both levels again. The layout files are these:
 
 =====  ================  ================================
