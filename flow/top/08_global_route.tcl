@@ -54,13 +54,15 @@ set_mode shift
 set_input_delay {*}[at_mean_arrival scan_clk] -min -10 [get_ports scan_in*]
 
 # The writeback inputs meet the lanes' clock at the end of the trunk, whose
-# routed wires the extraction reads slower than these estimates. In T8 their
-# hold at FF fell from +7.9 ps here to -8.6 ps routed (wb_tag[54] into lane 2,
-# capture mode), beyond what the hold repair of the routed top could mend, so
-# they are repaired here with 20 ps in hand.
+# long half-trunk wires the extraction reads slower than these estimates. In
+# T9, repaired here with 20 ps in hand, wb_tag[54] into lane 2 kept +17 ps on
+# these estimates and came out at -9.2 ps routed at FF in capture mode, and
+# the hold repair of the routed top could not mend it (T8 and T9). So they are
+# repaired here with 45 ps in hand: that 26 ps gap, and the 15 ps that the
+# routed repair keeps on these inputs.
 foreach mode {func capture} {
   set_mode $mode
-  set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports wb_*]
+  set_input_delay {*}[at_mean_arrival clk] -min -45 [get_ports wb_*]
 }
 set_mode func
 repair_design
