@@ -111,6 +111,9 @@ package vrf_fu_model;
     endfunction
   endclass
 
+  // names of the read ports in messages, kept apart so that no check formats a string
+  string port_names[6] = '{"R0", "R1", "R2", "R3", "R4", "R5"};
+
   class pipe_unit;
     ref_model model;
     int pipe;
@@ -257,7 +260,7 @@ package vrf_fu_model;
         for (int k = 0; k < 3; k++)
           if (op.in.src_en[k]) begin
             op.rx[k][lane][eg] = sample.data[lane][3 * pipe + k];
-            model.check_source(op, k, lane, eg, op.rx[k][lane][eg], $sformatf("R%0d", 3 * pipe + k), now);
+            model.check_source(op, k, lane, eg, op.rx[k][lane][eg], port_names[3 * pipe + k], now);
           end
       end
 

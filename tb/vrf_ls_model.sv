@@ -87,7 +87,7 @@ package vrf_ls_model;
         fail("bundle kind", $sformatf("R6 bundle of kind %0d", kind));
         return;
       end
-      credit.spend($sformatf("R6 bundle of kind %0d", kind));
+      credit.spend(kind == LS_LOAD ? "load grant" : kind == LS_STORE ? "store data bundle" : "load/store mask bundle");
 
       if (kind == LS_MASK_LS) begin
         op = model.mask_for(2, eg);

@@ -34,6 +34,18 @@ module vrf_tb;
   localparam int AXI_HOLD = 8;
   localparam int AXI_ACCEPT_AFTER_RESET = 16;
   localparam int REALLOC_LIMIT = 4;
+
+  // Once the bench has seen the last release condition, the block reports it through the lane
+  // status and frees the register within REALLOC_LIMIT cycles, so eight cycles always suffice
+  // before STATUS is read, and its read adds at least six more.
+  localparam int RELEASE_SETTLE = 8;
+
+  // Credits given in every cycle fill any counter to 63 within this many cycles.
+  localparam int CREDIT_FILL = 70;
+
+  // Cycles in which no further bundle may leave once a counted number of credits is spent. The
+  // next group always waits at the head of its queue, so it would leave within a few cycles.
+  localparam int CREDIT_QUIET = 24;
   localparam longint MAX_CYCLES = 20000;
 
   // ports of the block
@@ -445,6 +457,11 @@ module vrf_tb;
     bit steady;
     in_reset = axi_reset_window();
     steady = axi_high > AXI_HOLD + 4 && both_high > AXI_HOLD + 4;
+    if (axi_phase === 1'b0) begin
+      // s_axi outputs before a clk edge that is not an axi_clk edge, to compare after it
+      axi_out_last = axi_outputs();
+      axi_out_last_valid = 1;
+    end
     if (axi_phase === 1'b1) begin
       // the coming edge is an axi_clk edge
       if (steady && axi_out_last_valid && axi_outputs() !== axi_out_last)
@@ -531,19 +548,36 @@ module vrf_tb;
       engine();
       phase_seen = axi_phase;
       ->stepped;
-      ->ticked;
-      #(period_ns / 8.0);
-      if (judged && core_low == 0 && disp_ready !== ready_sampled)
-        fail("dispatch", "disp_ready changed with the dispatch inputs");
-
-      // s_axi outputs once the new inputs have settled, to compare across the next clk edge
-      axi_out_last = axi_outputs();
-      axi_out_last_valid = axi_phase === 1'b0;
+      if (clock_held)
+        ->ticked;
     end
   end
 
+  // Outputs that change while clk is low follow the inputs driven at its falling edge. These
+  // watchers take the place of a second look later in the cycle, which cost the simulator a
+  // time step of its own in every cycle.
+  always @(disp_ready)
+    if (judged && core_low == 0 && rst_n === 1'b1 && clk === 1'b0)
+      fail("dispatch", "disp_ready changed with the dispatch inputs");
+
+  always @(s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_bresp or s_axi_arready or s_axi_rvalid or
+           s_axi_rresp or s_axi_rdata)
+    if (judged && axi_high > AXI_HOLD + 4 && both_high > AXI_HOLD + 4 && clk === 1'b0)
+      fail("axi outputs", "s_axi outputs changed with the inputs");
+
   task automatic step();
     @(stepped);
+  endtask
+
+  // Waits until 'count' credits of a source are spent from 'from', then CREDIT_QUIET cycles more.
+  task automatic wait_spent(credit_source source, longint from, int count, int limit);
+    int n;
+    n = 0;
+    while (source.spent - from < count && n < limit) begin
+      step();
+      n++;
+    end
+    wait_cycles(CREDIT_QUIET);
   endtask
 
   task automatic wait_cycles(int n);
@@ -787,7 +821,6 @@ module vrf_tb;
     rst_n = 1;
     axi_rst_n = 1;
     after_core_reset("power-on reset");
-    wait_cycles(AXI_ACCEPT_AFTER_RESET);
   endtask
 
   task automatic after_core_reset(string what, int exact = -1);
@@ -828,7 +861,7 @@ module vrf_tb;
   // Every register read back through operand bundles: five operations on each pipe read three
   // registers each (the third as the old destination, which they then overwrite), and two
   // stores read the last two. The counters are checked over this stream.
-  task automatic readback();
+  task automatic readback(logic [31:0] errors_expected);
     longint clear_cycle;
     longint stalls_before;
     logic [31:0] data;
@@ -838,13 +871,18 @@ module vrf_tb;
     csr_write(CSR_CONTROL, 32'h3);
     clear_cycle = axi.write_accept_cycle;
     stalls_before = stalls;
-    csr_expect(CSR_CONTROL, 32'h1, "CONTROL after a counter clear");
     for (int k = 0; k < 5; k++) begin
       dispatch(arith(PIPE_A, 6 * k + 2, 6 * k, 6 * k + 1, 3'b111));
       dispatch(arith(PIPE_B, 6 * k + 5, 6 * k + 3, 6 * k + 4, 3'b111));
     end
     dispatch(store(30));
     dispatch(store(31));
+
+    // flags that hold until cleared, read while the stream runs
+    csr_expect(CSR_CONTROL, 32'h1, "CONTROL after a counter clear");
+    csr_expect(CSR_ERROR, errors_expected, "ERROR at the end of the run");
+    if (errors_expected[0] == 0)
+      csr_expect(CSR_LOCKSTEP, 32'h0, "LOCKSTEP_LANES at the end of the run");
     wait_idle(3000, "read-back");
     csr_expect(CSR_RENAMED, 32'd12, "RENAMED over the read-back");
     csr_expect(CSR_COMMITTED, 32'd12, "COMMITTED over the read-back");
@@ -866,14 +904,11 @@ module vrf_tb;
     lsu.hold_wb = 0;
     disp_hold = 0;
     wait_idle(5000, "end of run");
-    wait_cycles(30);
+    wait_cycles(RELEASE_SETTLE);
     check_status_idle("end of run");
     check_rename("end of run");
-    csr_expect(CSR_ERROR, errors_expected, "ERROR at the end of the run");
-    if (errors_expected[0] == 0)
-      csr_expect(CSR_LOCKSTEP, 32'h0, "LOCKSTEP_LANES at the end of the run");
-    readback();
-    wait_cycles(20);
+    readback(errors_expected);
+    wait_cycles(RELEASE_SETTLE);
     check_status_idle("after the read-back");
   endtask
 
@@ -991,7 +1026,7 @@ module vrf_tb;
                                    accepted_ops[base + i].accept_cycle - accepted_ops[base + i - 1].accept_cycle));
     commit_mode = COMMIT_AUTO;
     wait_idle(3000, what);
-    wait_cycles(20);
+    wait_cycles(RELEASE_SETTLE);
     check_status_idle(what);
     check_map_entries(list, what);
   endtask
@@ -1010,12 +1045,20 @@ module vrf_tb;
     if ({hi, lo} !== model.free_vector())
       fail("rename", $sformatf("%s: free vector %h, expected %h", what, {hi, lo}, model.free_vector()));
     foreach (list[i])
-      if (list[i].pipe != PIPE_STORE) begin
+      if (list[i].pipe != PIPE_STORE && !read_before(list, i)) begin
         csr_read(CSR_MAP + 12'(4 * list[i].vd), data);
         if (data !== 32'(model.map[list[i].vd]))
           fail("rename", $sformatf("%s: MAP[%0d] = 0x%08h, expected p%0d", what, list[i].vd, data, model.map[list[i].vd]));
       end
   endtask
+
+  // An earlier instruction of the group names the same destination, so its map entry is read once.
+  function automatic bit read_before(instr_t list[$], int index);
+    for (int i = 0; i < index; i++)
+      if (list[i].pipe != PIPE_STORE && list[i].vd == list[index].vd)
+        return 1;
+    return 0;
+  endfunction
 
   // identification and reset values, before anything is dispatched
   task automatic check_reset_values();
@@ -1203,7 +1246,7 @@ module vrf_tb;
     n = 0;
     forever begin
       wait_idle(1000, "register pair set-up");
-      wait_cycles(10);
+      wait_cycles(RELEASE_SETTLE);
       if (!model.rename_exact) begin
         read_map(map_csr, free_vec, "register pair set-up");
         model.resync(map_csr, free_vec, cycle);
@@ -1409,7 +1452,7 @@ module vrf_tb;
         finish_run();
       end
     end
-    wait_cycles(20);
+    wait_cycles(RELEASE_SETTLE);
 
     // the nine are neither mapped nor free
     read_map(map_csr, free_vec, "nine registers held");
@@ -1440,12 +1483,12 @@ module vrf_tb;
   task automatic drain_pipe(int pipe);
     longint spent;
     fu[pipe].credit.set(CREDIT_ALWAYS);
-    wait_cycles(80);
+    wait_cycles(CREDIT_FILL);
     fu[pipe].credit.set(CREDIT_NONE);
     spent = fu[pipe].credit.spent;
     for (int i = 0; i < 4; i++)
       dispatch(arith(pipe, 1 + i, 20, 21, 3'b011));
-    wait_cycles(150);
+    wait_spent(fu[pipe].credit, spent, 63, 150);
     if (fu[pipe].credit.spent - spent != 63)
       fail("credits", $sformatf("%0d %s bundles from a full counter, expected 63", fu[pipe].credit.spent - spent,
                                 fu[pipe].label()));
@@ -1664,22 +1707,22 @@ module vrf_tb;
   // and the load/store stream are tried one after the other, so that neither waits on the other.
   task automatic check_credits_from_reset();
     dispatch(arith(PIPE_A, 1, 2, 3, 3'b011));
-    wait_cycles(40);
+    wait_cycles(CREDIT_QUIET);
     if (fu[0].credit.spent != 0)
       fail("credits", "pipe A bundle issued before any credit was given");
     fu[0].credit.set(CREDIT_BUDGET, 3);
-    wait_cycles(60);
+    wait_spent(fu[0].credit, 0, 3, 60);
     if (fu[0].credit.spent != 3)
       fail("credits", $sformatf("%0d pipe A bundles for 3 credits", fu[0].credit.spent));
     fu[0].credit.set(CREDIT_ALWAYS);
     wait_idle(1000, "pipe A credit start");
 
     dispatch(store(4));
-    wait_cycles(40);
+    wait_cycles(CREDIT_QUIET);
     if (lsu.credit.spent != 0)
       fail("credits", "store bundle issued before any credit was given");
     lsu.credit.set(CREDIT_BUDGET, 5);
-    wait_cycles(60);
+    wait_spent(lsu.credit, 0, 5, 60);
     if (lsu.credit.spent != 5)
       fail("credits", $sformatf("%0d store bundles for 5 credits", lsu.credit.spent));
     defaults();
@@ -1692,22 +1735,22 @@ module vrf_tb;
 
 
     // a counter stops at 63: credits given every cycle while idle, then none
-    wait_cycles(80);
+    wait_cycles(CREDIT_FILL);
     fu[0].credit.set(CREDIT_NONE);
     spent = fu[0].credit.spent;
     for (int i = 0; i < 5; i++)
       dispatch(arith(PIPE_A, 1 + i, 20, 21, 3'b011));
-    wait_cycles(200);
+    wait_spent(fu[0].credit, spent, 63, 200);
     if (fu[0].credit.spent - spent != 63)
       fail("credits", $sformatf("%0d pipe A bundles from a full counter, expected 63", fu[0].credit.spent - spent));
     fu[0].credit.set(CREDIT_ALWAYS);
     wait_idle(2000, "pipe A counter drain");
-    wait_cycles(80);
+    wait_cycles(CREDIT_FILL);
     lsu.credit.set(CREDIT_NONE);
     spent = lsu.credit.spent;
     for (int i = 0; i < 5; i++)
       dispatch(store(10 + i));
-    wait_cycles(200);
+    wait_spent(lsu.credit, spent, 63, 200);
     if (lsu.credit.spent - spent != 63)
       fail("credits", $sformatf("%0d store bundles from a full counter, expected 63", lsu.credit.spent - spent));
     lsu.credit.set(CREDIT_ALWAYS);
@@ -1715,12 +1758,12 @@ module vrf_tb;
 
     // The unit returns one credit a bundle from a pool of four, then withholds them for 20 cycles
     // in the middle of a store and of a masked load. Every group must still arrive once.
-    wait_cycles(80);
+    wait_cycles(CREDIT_FILL);
     lsu.credit.set(CREDIT_NONE);
     spent = lsu.credit.spent;
     for (int i = 0; i < 4; i++)
       dispatch(store(20 + i));
-    wait_cycles(120);
+    wait_spent(lsu.credit, spent, 63, 120);
     if (lsu.credit.spent - spent != 63)
       fail("credits", $sformatf("%0d store bundles from a full counter, expected 63", lsu.credit.spent - spent));
     lsu.credit.set(CREDIT_RETURN, 4);
@@ -1764,12 +1807,12 @@ module vrf_tb;
   task automatic empty_ls_credits();
     longint spent;
     lsu.credit.set(CREDIT_ALWAYS);
-    wait_cycles(80);
+    wait_cycles(CREDIT_FILL);
     lsu.credit.set(CREDIT_NONE);
     spent = lsu.credit.spent;
     for (int i = 0; i < 4; i++)
       dispatch(store(28 + i));
-    wait_cycles(150);
+    wait_spent(lsu.credit, spent, 63, 150);
     if (lsu.credit.spent - spent != 63)
       fail("credits", $sformatf("%0d store bundles from a full counter, expected 63", lsu.credit.spent - spent));
     lsu.credit.set(CREDIT_BUDGET, 1);
@@ -1989,7 +2032,7 @@ module vrf_tb;
       fail("register", $sformatf("ID read 0x%08h after the core reset", axi.read_data));
 
     // credits given during the reset were ignored
-    wait_cycles(40);
+    wait_cycles(CREDIT_QUIET);
     if (fu[0].credit.spent != 0)
       fail("credits", "pipe A bundle after a core reset with no credit given");
     fu[0].credit.set(CREDIT_ALWAYS);
@@ -2229,7 +2272,7 @@ module vrf_tb;
     logic [31:0] data;
     logic [63:0] free_after;
     wait_idle(2000, "before a reallocation trial");
-    wait_cycles(20);
+    wait_cycles(RELEASE_SETTLE);
     if (!trial_known) begin
       read_map(trial_map, trial_free, "before a reallocation trial");
       trial_known = 1;
@@ -2248,7 +2291,7 @@ module vrf_tb;
       previous_high = trial_map[high];
       dispatch(load(high));
       wait_idle(1000, "low register taken into the map");
-      wait_cycles(20);
+      wait_cycles(RELEASE_SETTLE);
       trial_map[high] = lowest_set(trial_free);
       trial_free[trial_map[high]] = 0;
       trial_free[previous_high] = 1;
