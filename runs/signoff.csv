@@ -17,16 +17,18 @@ vrf,timed_endpoints,44986
 vrf,wire_length_um,386393
 vrf_lane,bench_miss_pipe_gap,300
 vrf_lane,bench_pair_cycles,16
+vrf_lane,bench_power_from_ns,403.368
+vrf_lane,bench_power_to_ns,1007.83
 vrf_lane,bench_realloc_cycles,4
-vrf_lane,cell_area_um2,5091.95
-vrf_lane,core_area_um2,13984.2
-vrf_lane,die_area_um2,14530.3
+vrf_lane,cell_area_um2,5050.75
+vrf_lane,core_area_um2,13912.1
+vrf_lane,die_area_um2,14457.3
 vrf_lane,excepted_endpoints,0
 vrf_lane,exceptions,3
 vrf_lane,hold_slack_ns,0.008006
 vrf_lane,period_ns,1.176
-vrf_lane,power_mw,38.6109
+vrf_lane,power_mw,42.0919
 vrf_lane,setup_slack_ns,0.024471
 vrf_lane,synth_cells,24896
 vrf_lane,timed_endpoints,45579
-vrf_lane,wire_length_um,288810
+vrf_lane,wire_length_um,286791

@@ -97,6 +97,13 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
+# Power over the steady part of the workload: the chained full-length operations on both pipes over
+# which the bench measures pair_cycles, the specification's peak load. Over the whole run, reset, the
+# first operations and the drain would dilute it.
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # Memories
 [[macro]]
 name = "fakeram7_128x64"
