@@ -46,7 +46,11 @@ module vrf_tb;
   // Cycles in which no further bundle may leave once a counted number of credits is spent. The
   // next group always waits at the head of its queue, so it would leave within a few cycles.
   localparam int CREDIT_QUIET = 24;
-  localparam longint MAX_CYCLES = 20000;
+  // The longest run of sign-off's list takes about 7,700 cycles. A run with work waiting in which
+  // nothing moves for STALL_LIMIT cycles has hung. The longest planned standstill is a 300-cycle
+  // load miss.
+  localparam longint MAX_CYCLES = 12000;
+  localparam int STALL_LIMIT = 600;
 
   // ports of the block
   logic clk;
@@ -162,6 +166,12 @@ module vrf_tb;
   bit commit_extra;
   longint last_commit;
   longint commits_total;
+
+  // progress of the streams, the units and the AXI master
+  longint bundles_total;
+  longint writebacks_total;
+  longint progress_mark;
+  longint last_progress;
 
   // injected faults
   bit inject_bad_tag;
@@ -526,6 +536,24 @@ module vrf_tb;
     step_axi();
   endfunction
 
+  // A run that has hung ends long before the cycle limit.
+  function automatic bit hung();
+    longint mark;
+    if (sample.a_valid[0] === 1'b1 || sample.b_valid[0] === 1'b1 || sample.ls_valid[0] === 1'b1)
+      bundles_total++;
+    if (wb_valid !== '0)
+      writebacks_total++;
+    mark = bundles_total + writebacks_total + accepted_ops.size() + commits_total + axi.accepts + core_low;
+    if (mark != progress_mark || (disp_q.size() == 0 && units_quiet())) begin
+      progress_mark = mark;
+      last_progress = cycle;
+    end else if (cycle - last_progress > STALL_LIMIT) begin
+      fail("watchdog", $sformatf("nothing moved for %0d cycles with work waiting", STALL_LIMIT));
+      return 1;
+    end
+    return 0;
+  endfunction
+
   // The engine runs at every falling edge of clk: outputs are settled there, and inputs driven
   // there are sampled at the next rising edge. The run tasks wait on its event.
   // While the block's clocks are held for a capture, the engine runs only after a rising edge
@@ -546,6 +574,8 @@ module vrf_tb;
       end
       cycle_time[cycle] = $realtime;
       engine();
+      if (hung())
+        finish_run();
       phase_seen = axi_phase;
       ->stepped;
       if (clock_held)
@@ -2493,6 +2523,10 @@ module vrf_tb;
     commit_extra = 0;
     last_commit = -1;
     commits_total = 0;
+    bundles_total = 0;
+    writebacks_total = 0;
+    progress_mark = 0;
+    last_progress = 0;
     inject_bad_tag = 0;
     reset_junk = 0;
     clock_held = 0;
@@ -2591,7 +2625,7 @@ module vrf_tb;
 
   // a run that stops advancing still ends
   initial begin
-    #(MAX_CYCLES * 2.0);
+    #(period_ns * (MAX_CYCLES + 2000));
     fail("watchdog", "simulation time limit reached");
     finish_run();
   end
