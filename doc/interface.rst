@@ -353,6 +353,14 @@ Writeback ports have no ready. A writeback buffer entry stays reserved from
 its bundle until the group is written to its bank. The lane stops issuing
 bundles of a pipe while that pipe's buffer has no free entry.
 
+Each of W0, W1 and W2 has eight entries, so a lane has at most eight groups
+of one pipe outstanding, counted from the bundle until the group is written
+to its bank. For loads the count starts at the load grant. When the load
+unit keeps back the writebacks of eight granted groups, the lane issues
+exactly eight load grants, however many credits it holds, and the ninth
+waits until one of those writebacks has arrived and its group has left W2
+for its bank.
+
 Order and chaining
 ------------------
 
@@ -663,4 +671,17 @@ back to it, each through one register per lane pair.
 The lane's command queue holds 8 commands. The sequencer holds one credit
 for each and spends one a command. ``sts_credit`` returns it.
 ``sts_wb_valid`` rises in the cycle after the writeback arrives. Every
-``sts_`` output is registered.
+``sts_`` output is registered. A register or group field reads zero while
+its valid bit is low (``sts_wb_preg`` and ``sts_wb_eg`` with
+``sts_wb_valid``, ``sts_rd_preg`` with ``sts_rd_last``), so that lanes in
+lockstep report exactly alike. ``sts_error`` is high for one cycle for each
+writeback that the lane cannot take, within two cycles of its arrival.
+
+A command may read a group from the clock edge after the one at which that
+group's writeback arrived. Until the group is written to its bank, the lane
+serves such a read from the writeback buffer. The top sends such commands
+later, after the lane has reported the writeback on ``sts_wb_valid``, so
+the lane's own rule is the looser one. A lane that is given a writeback for
+a group that another entry still holds (two commands with the same
+destination and group, the second written back before the first has left
+its buffer) reports it on ``sts_error``.

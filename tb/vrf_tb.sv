@@ -1953,6 +1953,45 @@ module vrf_tb;
     defaults();
   endtask
 
+  // W2 has eight entries. With the load data held back, exactly eight groups of a load are
+  // granted, and the ninth waits until a writeback has freed an entry.
+  task automatic fill_w2();
+    int most;
+    lsu.hold_wb = 1;
+    dispatch(load(3));
+    most = 0;
+    for (int i = 0; i < 40; i++) begin
+      step();
+      if (lsu.pending() > most)
+        most = lsu.pending();
+    end
+    if (most != WB_DEPTH)
+      fail("W2 depth", $sformatf("%0d load groups granted with their data held back, W2 has %0d entries", most, WB_DEPTH));
+    lsu.hold_wb = 0;
+    wait_idle(1000, "W2 filled");
+  endtask
+
+  // As loads_overwritten, with pipe B overwriting each load at once and reading it on R5. In this
+  // mix one pipe B operation reads every group of its load while W2 still holds it. The timing
+  // hangs on the load latencies, so the load unit's generator is reseeded to keep the mix the
+  // same when other runs change.
+  task automatic loads_overwritten_b();
+    for (int p = 0; p < 2; p++) begin
+      fu[p].lat_min = 1;
+      fu[p].lat_max = 4;
+    end
+    lsu.lat_min = 4;
+    lsu.lat_max = 12;
+    lsu.random = new(64'd4 * 64'h9E37_79B9);
+    for (int k = 0; k < 4; k++) begin
+      dispatch(load(1 + k % 5));
+      dispatch(arith(PIPE_B, 1 + k % 5, 20 + k % 3, 24 + k % 3, 3'b111));
+      dispatch(arith(PIPE_A, 10 + k % 4, 14 + k % 3, 18 + k % 3, 3'b111));
+    end
+    wait_idle(3000, "loads overwritten at once on pipe B");
+    defaults();
+  endtask
+
   task automatic run_load_miss();
     longint clear_cycle;
     int base;
@@ -1961,6 +2000,8 @@ module vrf_tb;
     logic [31:0] data;
 
     loads_overwritten();
+    loads_overwritten_b();
+    fill_w2();
     late_load_mix(2, 40);
     late_load_mix(8, 40);
 
