@@ -104,6 +104,13 @@ load_ff = 10.0
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
+# The lane alone on its own ports, for what the top cannot reach: status fields with their valid
+# bit low, and reads and writebacks that meet a group still in a writeback buffer
+[[extra_bench]]
+top = "vrf_lane_tb"
+files = ["tb/vrf_lane_tb.sv"]
+plusargs = ["+test=lane"]
+
 # Memories
 [[macro]]
 name = "fakeram7_128x64"
