@@ -87,13 +87,58 @@ operands that came from the bank's stale row.
 
 The new phase and the shorter capture run cost about 850 cycles. The twelve
 runs of sign-off's list took 39.3 s of processor time together on the RTL at
-3e8b981.
+3e8b981, built as ``make bench`` builds them. The run record Bench time
+gives what was done about it. The two phases below add about 220 cycles to
+``load_miss``, and the lane bench about 1,700 short cycles of its own.
+
+W2 depth, R5 and the lane alone
+-------------------------------
+
+The four survivors of 3e8b981 needed stimulus that the bench did not give.
+
+* W2 entry 7 reserved with every reservation leaves W2 seven usable
+  entries. The interface now states the depth (Writeback inputs): a lane
+  has at most eight groups of one pipe outstanding, from the bundle or load
+  grant until the group is written to its bank. ``load_miss`` holds back
+  the data of a full-length load for 40 cycles and requires exactly eight
+  grants. With the mutant the run stops at seven (``W2 depth``).
+* The top's lane 3 forward of R5 to bank 0. R5 is pipe B's old
+  destination, so ``load_miss`` now overwrites loads at once on pipe B, as
+  it already did on pipe A for R2, with load data 4 to 12 cycles late. A
+  probe bound into the lanes for this measurement only counted one R5 read
+  served from W2 on every bank. The mutant then hands R5 the bank's stale
+  row (``operand data``, op 66 R5 group 8 in every lane of a copy with the
+  change in all lanes).
+* The lane's status field and its W1 conflict check cannot be seen from the
+  top. All lanes report alike, so the lane feed's compare passes, and the
+  top never lets a register be written again while a buffer holds it
+  (specification, Ordering and chaining: every buffered write reaches its
+  bank within ten cycles, and the shortest path from a release to a new
+  write of the register is longer). The new lane bench
+  ``vrf_lane_tb``, an extra bench of the lane's sign-off, drives the lane's
+  own ports. The interface now gives the port rules it relies on (Lane
+  partition ``vrf_lane``): status fields read zero while their valid bit is
+  low, and a command may read a group from the edge after its writeback.
+  Both mutants changed W0 entry 6 (the entry's register compare), which the
+  net names of sign-off's mutated netlist show. The lane bench therefore
+  tries every W0 entry.
+* R0 against W0 entry 6 (the same compare, for R0). At the top a pipe A
+  read of a pipe A result waits for the writeback and then for the lane
+  feed, and the buffered write reaches its bank first. No run of the top
+  bench reached it, and no proof that it cannot be reached was written.
+  The lane bench reaches it: with pipe B reads keeping the bank busy, an R0
+  read one or two cycles after the writeback is served from every W0 entry
+  in turn. A copy of the RTL with the change failed the lane bench on
+  entry 6 (``buffered read``), and copies with the other two lane changes
+  failed it as well.
 
 Results
 -------
 
 From ce5cb85 on, each level was run with ``signoff run --only
-bench,coverage,mutants,gatesim -j 3``.
+bench,coverage,mutants,gatesim -j 3``. At f75ca01 each level was run with
+``signoff run --only bench,mutants -j 4``, with neither coverage nor
+gate-level runs.
 
 =====  ======================  =================  ===============
 Level  Commit                  Mutants caught     Control logic
@@ -106,7 +151,23 @@ top    82b380d                 96.7% (29 of 30)   100% (20 of 20)
 lane   82b380d                 86.7% (26 of 30)   95% (19 of 20)
 lane   3e8b981                 90.0% (27 of 30)   95% (19 of 20)
 top    3e8b981                 96.7% (29 of 30)   100% (20 of 20)
+top    f75ca01                 100% (30 of 30)    100% (20 of 20)
+lane   f75ca01                 100% (30 of 30)    100% (20 of 20)
 =====  ======================  =================  ===============
+
+At the lane, three of the 30 are caught only by the lane bench, so sign-off
+notes 90.0% (27 of 30) by the design's own bench alone, which is the figure
+that binds at a release. Control logic is 100% either way. One mutant of
+the lane's draw was proved equivalent and one set aside (a RAM address bit
+inverted at every access) and both were redrawn. Sign-off's report lines:
+
+::
+
+  top:  all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+  top:  control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+  lane: all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+  lane: note: all: 90.0% by the design's own bench alone, which is what binds at a release
+  lane: control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
 
 The top's RTL changed between the first two top runs (resets that assert
 with their pins), so its draw differs from mutant 16 on. Since e8a3b7c the
@@ -132,30 +193,7 @@ figures at both levels.
 Survivors
 ---------
 
-========================================  =====================================================
-Mutant                                    Why it survives
-========================================  =====================================================
-lane: status read register not cleared    The lane feed and register state read that field only
-                                          while its valid bit is high, and the interface asks
-                                          nothing of it otherwise. Only a lane-level bench sees it.
-lane: W1 conflict check                   It needs two buffer entries holding the same register
-                                          and group, which needs a register reused before its
-                                          buffered write reaches the bank. The specification
-                                          rules that out.
-lane: R0 against W0 entry 6               Eight entries cover fewer than the 16 groups between a
-                                          pipe A operation and the next, so a pipe A read does not
-                                          meet a pipe A result in its own buffer. Believed
-                                          unreachable, not proved.
-lane: W2 entry 7 on every reservation     Drawn among the control logic. Entry 7 is then reserved
-                                          with every other entry, is never written back and stays
-                                          busy, so W2 works with seven entries. That changes only
-                                          how soon a load stream stalls on a full W2, and the
-                                          interface bounds no load rate.
-top: lane 3 forward, one port and bank    Only R0, R2 and R6 reads are ever served from a buffer,
-                                          and none of them with this port and bank.
-========================================  =====================================================
-
-Caught since e8a3b7c:
+None at f75ca01. The earlier survivors and the runs that catch them:
 
 ========================================  =====================================================
 Mutant                                    Run that catches it
@@ -163,13 +201,24 @@ Mutant                                    Run that catches it
 lane: R2 against W2 entry 0               ``load_miss``, its first phase (3e8b981)
 top: pair 2 test clock mux, clk1 stuck 0  ``capture`` (82b380d)
 top: scan_en synchronizer first flop      ``capture`` (82b380d)
+lane: W2 entry 7 on every reservation     ``load_miss``, W2 filled to eight (f75ca01)
+top: lane 3 forward of R5 to bank 0       ``load_miss``, loads overwritten on pipe B (f75ca01)
+lane: status read register not cleared    lane bench, status fields (f75ca01)
+lane: W1 conflict against W0 entry 6      lane bench, W1 writeback meeting each W0 entry
+                                          (f75ca01)
+lane: R0 against W0 entry 6               lane bench, R0 reads of each W0 entry (f75ca01)
 ========================================  =====================================================
+
+The last three count only outside a release. At the top, R0 against a W0
+entry is still not reached by any run and not proved unreachable, and R1,
+R3 and R4 are never served from a buffer, so their compares are checked only
+against groups that they must not match.
 
 A probe bound into the lane for measurement only, and not committed,
 counted no read served from a writeback buffer in ``workload``, ``bypass``
 and ``masked`` before these changes. All streams stop together whenever one
 waits on a chained group, so buffer hits are rare by design, and even now
-only R0, R2 and R6 get them.
+only R0, R2, R5 and R6 get them, R0 and R5 only reading load results.
 
 ``load_miss`` also shows that the second review's case 5 is not closed: the
 fix keeps W2 entries free, but the three streams share one command, so both
