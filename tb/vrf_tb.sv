@@ -561,25 +561,29 @@ module vrf_tb;
   // the models, the cycle count and the inputs stand still with the block.
   event stepped;
 
+  // A gate-level run may start clk at 1, which gives a falling edge at time 0. That edge is not a
+  // cycle, so the cycle count keeps the same times as on the RTL.
   always @(negedge clk) begin
-    if (clock_held && axi_phase === phase_seen) begin
-      ->ticked;
-    end else begin
-      if (clock_held)
-        top_pulses++;
-      cycle++;
-      if (cycle > MAX_CYCLES) begin
-        fail("watchdog", $sformatf("run still going after %0d cycles", MAX_CYCLES));
-        finish_run();
-      end
-      cycle_time[cycle] = $realtime;
-      engine();
-      if (hung())
-        finish_run();
-      phase_seen = axi_phase;
-      ->stepped;
-      if (clock_held)
+    if ($realtime > 0.0) begin
+      if (clock_held && axi_phase === phase_seen) begin
         ->ticked;
+      end else begin
+        if (clock_held)
+          top_pulses++;
+        cycle++;
+        if (cycle > MAX_CYCLES) begin
+          fail("watchdog", $sformatf("run still going after %0d cycles", MAX_CYCLES));
+          finish_run();
+        end
+        cycle_time[cycle] = $realtime;
+        engine();
+        if (hung())
+          finish_run();
+        phase_seen = axi_phase;
+        ->stepped;
+        if (clock_held)
+          ->ticked;
+      end
     end
   end
 
