@@ -182,9 +182,18 @@ top    82b380d   pass (12 runs)   pass (24 of 24)         100% of lines
 lane   82b380d   pass (12 runs)   pass (24 of 24)         100% of lines
 lane   3e8b981   pass (12 runs)   pass (24 of 24)         100% of lines
 top    3e8b981   pass (12 runs)   pass (24 of 24)         100% of lines
+top    f75ca01   pass (12 runs)   pass (24 of 24)         not run
+lane   f75ca01   pass (12 runs)   pass (24 of 24)         not run
+top    b466a35   pass (12 runs)   pass (24 of 24)         not run
 =====  ========  ===============  ======================  =============
 
-The top's mutants at ce5cb85 gave the same 29 of 30 as at 82b380d.
+The top's mutants at ce5cb85 gave the same 29 of 30 as at 82b380d. At
+f75ca01 the gate-level runs were ``signoff run --only gatesim -j 4`` on the
+netlists then in the build folder, after the mutant runs. They printed the
+power window one clk period earlier than the RTL, because a netlist run that
+starts ``clk`` at 1 gave the bench a falling edge at time 0. From b466a35
+that edge is not counted, and the top's gate-level runs print 403.368 and
+1007.832 ns as the RTL does.
 
 The whole sign-off runs of the release (``make signoff`` on a clean checkout
 brought forward to 3e8b981, record ``release-signoff``) gave the same
