@@ -58,7 +58,7 @@ $(eval $(call lane_stage,10_detailed_route,$(LANE)/09_global_route.odb $(COMMON)
   $(LANE_SDC)))
 $(eval $(call lane_step,11_final,flow/lane/11_final.tcl,$(LANE)/10_detailed_route.odb $(COMMON)/asap7.tcl \
   $(COMMON)/clock.tcl $(COMMON)/netlist.tcl \
-  $(COMMON)/timing.tcl $(COMMON)/parasitics.tcl $(COMMON)/extract.tcl $(LANE_SDC),$(LANE)/final.odb))
+  $(COMMON)/timing.tcl $(LANE_SDC),$(LANE)/final.odb))
 
 # GDS from the final DEF and the kit's cell layouts
 $(LANE)/final.gds: $(LANE)/final.odb flow/lane/12_gds.py
@@ -94,3 +94,10 @@ doc/images/lane_routed.png: $(LANE)/lane_routed.png
 
 $(LANE)/06_detail_place.def: $(LANE)/06_detail_place.odb
 $(LANE)/final.def $(LANE)/final.spef $(LANE)/final.v: $(LANE)/final.odb
+
+# The lane's SPEF as sign-off extracts it, for flat timing and the hand-off.
+# The views keep final.spef from the router's own extractor, which the top's
+# clock balance was built on (runs/top-third-pass.rst).
+$(LANE)/extracted.spef: $(LANE)/final.odb flow/common/extract.tcl flow/common/asap7.tcl
+	DEF=$(LANE)/final.def SPEF=$@ $(TIMER) flow/common/extract.tcl > $(LANE)/reports/extract.log 2>&1 || \
+	  { tail -20 $(LANE)/reports/extract.log; rm -f $@; exit 1; }

@@ -93,15 +93,15 @@ $(TOP)/top_placed.png: $(TOP)/06_detail_place.def $(LANE)/vrf_lane.lef flow/top/
 # Flat timing of the block, lanes as their routed netlists and parasitics under the top. It must first
 # refuse a top whose lane 7 clock is late.
 FLAT_TIMING = $(BUILD)/checks/flat_timing
-FLAT_TIMING_INPUTS = $(TOP)/final.v $(TOP)/final.spef $(LANE)/final.v $(LANE)/final.spef
+FLAT_TIMING_INPUTS = $(TOP)/final.v $(TOP)/final.spef $(LANE)/final.v $(LANE)/extracted.spef
 
 .PHONY: flat-timing
 flat-timing: override THREADS = $(TOP_THREADS)
-flat-timing: $(TOP)/final.odb
+flat-timing: $(TOP)/final.odb $(LANE)/extracted.spef
 	@mkdir -p $(FLAT_TIMING)
 	@bash tests/cases/flat_timing_late_lane.sh $(FLAT_TIMING_INPUTS) $(FLAT_TIMING)/late_lane $(PNR)
 	@status=0; TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef LANE_NETLIST=$(LANE)/final.v \
-	  LANE_SPEF=$(LANE)/final.spef REPORTS=$(FLAT_TIMING)/design $(PNR) scripts/flat_timing.tcl \
+	  LANE_SPEF=$(LANE)/extracted.spef REPORTS=$(FLAT_TIMING)/design $(PNR) scripts/flat_timing.tcl \
 	  > $(FLAT_TIMING)/flat_timing.log 2>&1 || status=$$?; \
 	grep '^FLAT-TIMING' $(FLAT_TIMING)/flat_timing.log; \
 	if [ $$status -ne 0 ]; then grep -E '^(Error|\[ERROR)' $(FLAT_TIMING)/flat_timing.log | head -5; exit 1; fi

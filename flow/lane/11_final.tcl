@@ -4,7 +4,6 @@ source flow/common/asap7.tcl
 source flow/common/timing.tcl
 source flow/common/clock.tcl
 source flow/common/netlist.tcl
-source flow/common/parasitics.tcl
 
 set build $::env(BUILD)/vrf_lane
 set reports $build/reports/11_final
@@ -40,7 +39,8 @@ foreach mode $modes {
     lappend scenes ${mode}_$corner
   }
 }
-extract_routed $build/final.def $build/final.spef
+extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
+write_spef $build/final.spef
 read_spef $build/final.spef
 report_scenes $scenes $reports
 report_clock_tree clk {func_slow func_fast} $reports/tree.rpt

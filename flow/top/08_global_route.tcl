@@ -52,18 +52,6 @@ global_route -start_incremental
 # scan_in hold with 10 ps in hand in shift mode, as in the clock tree stage
 set_mode shift
 set_input_delay {*}[at_mean_arrival scan_clk] -min -10 [get_ports scan_in*]
-
-# The writeback inputs meet the lanes' clock at the end of the trunk, whose
-# long half-trunk wires the extraction reads slower than these estimates. In
-# T9, repaired here with 20 ps in hand, wb_tag[54] into lane 2 kept +17 ps on
-# these estimates and came out at -9.2 ps routed at FF in capture mode, and
-# the hold repair of the routed top could not mend it (T8 and T9). So they are
-# repaired here with 45 ps in hand: that 26 ps gap, and the 15 ps that the
-# routed repair keeps on these inputs.
-foreach mode {func capture} {
-  set_mode $mode
-  set_input_delay {*}[at_mean_arrival clk] -min -45 [get_ports wb_*]
-}
 set_mode func
 repair_design
 repair_timing -setup -setup_margin 5

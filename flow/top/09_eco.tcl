@@ -47,11 +47,12 @@ file rename -force $reports/summary.rpt $reports/summary_before.rpt
 # after repair, -4.4 ps routed). So these paths are repaired with 15 ps in
 # hand, and every other path only where it misses. The extraction itself now
 # matches sign-off's (flow/common/extract.tcl).
+set in_hand 15.0
 set_mode shift
-set_input_delay {*}[at_mean_arrival scan_clk] -min -15 [get_ports scan_in*]
+set_input_delay {*}[at_mean_arrival scan_clk] -min -$in_hand [get_ports scan_in*]
 foreach mode {func capture} {
   set_mode $mode
-  set_input_delay {*}[at_mean_arrival clk] -min -15 [get_ports wb_*]
+  set_input_delay {*}[at_mean_arrival clk] -min -$in_hand [get_ports wb_*]
 }
 set_mode func
 
@@ -66,6 +67,76 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -hold -hold_margin 2
+
+# Lane inputs fed straight by a port buffer
+#
+# The repair left every lane input that a port buffer drives at its routed
+# hold (T9 and T10: wb_tag[54] into lane 2 stayed at -8.6 ps at FF over
+# three runs, with thousands of buffers added elsewhere), since each port
+# buffer is held by dont_touch. Such a pin gets its own buffers in front of
+# it, one for every 10 ps that it lacks at FF without the 15 ps in hand,
+# placed in the band above it.
+# Each costs about 29 ps at SS (T11), so a pin takes no more than its setup
+# slack allows, with 5 ps to spare: the writeback tags of bit 12 meet a lane
+# setup time of 313 ps as well as a hold time of 41 ps.
+set band_y [expr {double([[lindex [[$block findRegion north_band] getBoundaries] 0] yMin]) / [$block getDbUnitsPerMicron] + 0.5}]
+set short [dict create]
+foreach scene {func_fast shift_fast capture_fast} {
+  foreach path_end [find_timing_paths -scenes $scene -path_delay min -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max [expr {2.0 - $in_hand}]] {
+    set pin [$path_end pin]
+    set start [get_property $path_end startpoint]
+    if {[$pin is_top_level_port] || [get_property [$pin instance] ref_name] ne "vrf_lane" || ![$start is_top_level_port]} {
+      continue
+    }
+    set hold [expr {[get_property [$path_end path] slack] + $in_hand}]
+    set name [get_full_name $pin]
+    if {![dict exists $short $name] || $hold < [lindex [dict get $short $name] 1]} {
+      dict set short $name [list $pin $hold]
+    }
+  }
+}
+
+# The buffers are made in the database directly, since the router's own
+# insertion took half a second a buffer and far longer inside the
+# incremental global route.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set dbu [$block getDbUnitsPerMicron]
+set serial 900000
+set padded 0
+set pad_cells 0
+dict for {name entry} $short {
+  lassign $entry pin hold
+  set setup [expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}]
+  set wanted [expr {int(ceil((2.0 - $hold) / 10.0))}]
+  set count [expr {min($wanted, int(floor(($setup - 5.0) / 30.0)))}]
+  if {$count < $wanted} {
+    puts "eco: $name lacks [format %.1f [expr {2.0 - $hold}]] ps of hold, and its [format %.1f $setup] ps of setup allow [expr {max($count, 0)}] of $wanted buffers"
+  }
+  if {$count <= 0} {
+    continue
+  }
+  set load [sta::sta_to_db_pin $pin]
+  set x [[$load getBBox] xMin]
+  for {set i 0} {$i < $count} {incr i} {
+    while {[$block findInst hold$serial] ne "NULL" || [$block findNet hold_net$serial] ne "NULL"} {
+      incr serial
+    }
+    set buffer [odb::dbInst_create $block $buffer_master hold$serial]
+    set net [odb::dbNet_create $block hold_net$serial]
+    set feed [$load getNet]
+    $load disconnect
+    $load connect $net
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $feed
+    $buffer setLocation $x [expr {int($band_y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set load [$buffer findITerm A]
+    incr pad_cells
+  }
+  incr padded
+}
+puts "eco: $padded lane inputs padded with $pad_cells buffers"
 puts "eco: [keep_hold_buffers_in_band] hold buffers moved to the north band"
 detailed_placement
 
