@@ -7,8 +7,8 @@ per cycle from dispatch, maps 32 architectural registers onto 64 physical
 registers of 8,192 bits, and streams element groups through eight lanes that
 sit beside the vector functional units. It is built in ASAP7 for 850 MHz
 (1.176 ns) at SS, 0.63 V and 100 C, from 64 SRAM macros and, by the first
-estimate, about 216,000 placed cells. As laid out in the release run (L7 and
-T7) it holds 285,407 placed cells, 216,201 of them logic from synthesis.
+estimate, about 216,000 placed cells. As laid out in runs L7 (lane) and T13
+(top) it holds 285,408 placed cells, 216,201 of them logic from synthesis.
 
 The block has two levels. The lane is hardened once and placed eight times in
 a row along the north edge. The top is a strip along the south edge that holds
@@ -20,11 +20,11 @@ clock unit. What is seen at the ports and in the CSRs is given in the
 Level            Module        Instances                   Planned cells       Synthesized  Placed
 ===============  ============  ==========================  ==================  ===========  ===========
 Lane (hardened)  ``vrf_lane``  ``u_lane0`` to ``u_lane7``  25,000 each         24,896 each  31,495 each
-Top              ``vrf``       1                           21,000 of its own   20,981       33,447
+Top              ``vrf``       1                           21,000 of its own   20,981       33,448
 ===============  ============  ==========================  ==================  ===========  ===========
 
-The synthesized and placed counts are those of the release run, L7 for the
-lane and T7 for the top. The top was first planned at 16,000 cells, and
+The synthesized and placed counts are those of run L7 for the lane and run
+T13 for the top. The top was first planned at 16,000 cells, and
 section Size of the top gives the reason for the new figure. The placed
 counts add the cells that the flow inserts to the logic and leave out taps
 and fill. Section Cells as laid out breaks them down.
@@ -53,8 +53,7 @@ The cell counts come from ``make lane-synth SYNTH_PARAMS=OPC_DEPTH=N`` and
 the cycles from the testbench's ``workload`` run at that depth. They were
 taken before every entry of the lane's queues, collectors and buffers became
 a register of its own. Since that change ``make lane-synth`` gives 24,896
-cells at depth 4, and the release run laid out the lane (L7) from that
-netlist.
+cells at depth 4, and run L7 laid out the lane from that netlist.
 
 Data organization
 -----------------
@@ -118,9 +117,9 @@ Size of the top
 ~~~~~~~~~~~~~~~
 
 The requirements estimate 16,000 cells for the top, with no breakdown by
-unit. Synthesis gives 20,981 (run T7), 31% more, and the top is now planned
-at 21,000 cells. The design was neither cut nor padded to meet either
-figure. The table splits the synthesized netlist by unit. Flops are counted
+unit. Synthesis gives 20,981 (runs T7 and T13), 31% more, and the top is
+now planned at 21,000 cells. The design was neither cut nor padded to meet
+either figure. The table splits the synthesized netlist by unit. Flops are counted
 from their instance names. Every other cell is counted to the unit whose
 registers it feeds, and a cell that feeds registers of more than one unit is
 shared. Cells that drive the lane pins count with the lane feed. This split
@@ -587,9 +586,9 @@ Top        8      519 or 520         ``scan_in[15:8]``, ``scan_out[15:8]``
 =========  =====  =================  =====================================
 
 Each lane has 6,872 scan flops and the top 4,159, all on chains (``make
-scan-map`` on L7 and T7). Chain ``c`` of lane pair ``p`` runs from
-``scan_in[c]`` through chain ``c`` of lane ``2p`` and then chain ``c`` of
-lane ``2p+1``.
+scan-map`` on L7 and T7, whose chains T13 keeps). Chain ``c`` of lane pair
+``p`` runs from ``scan_in[c]`` through chain ``c`` of lane ``2p`` and then
+chain ``c`` of lane ``2p+1``.
 ``scan_in[c]`` reaches lane ``2p`` of all four pairs, and ``scan_out[c]``
 shows the end of chain ``c`` of lane ``2p+1`` of the pair that shifts next,
 chosen by the phase counter. The kit's scan flops have only an inverted
@@ -650,10 +649,10 @@ all 6,872 of the lane's flops, which is the case the bound assumes (L7).
 
 The shift simulation of the whole block (``make scan-sim-top``) does the same
 through all 40 chains of the routed top and its eight lanes, and checks each
-test clock controller's two ``clk`` pulses in capture. In the release run
-(T7 with the L7 lanes) its worst ``scan_clk`` edge toggles 13,746 of 59,154
-flops, against a quarter of 14,788, on the rising edge that shifts lanes 2
-and 3. The flop count includes the 19 flops off the chains, which the bound
+test clock controller's two ``clk`` pulses in capture. On T7 with the L7
+lanes (``make signoff`` at 3e8b981) its worst ``scan_clk`` edge toggles
+13,746 of 59,154 flops, against a quarter of 14,788, on the rising edge that
+shifts lanes 2 and 3. The flop count includes the 19 flops off the chains, which the bound
 above leaves out.
 
 The phase-to-lane scan map is written from the stitched lane and top by
@@ -665,8 +664,8 @@ Floorplan
 
 The die is a row of eight lanes near the north edge over a strip for the top.
 The plan's figures (lanes of 80 um by 160 um, a die of about 724 um by
-205 um) were set from the cell estimate. As built in the release run, from
-the lane's LEF (L7) and the top's final DEF (T7):
+205 um) were set from the cell estimate. As built, from the lane's LEF (L7)
+and the top's final DEF (T13, whose floorplan is that of T7):
 
 =====================  =======================  ==============================================
 Item                   Size                     Derivation
@@ -701,7 +700,7 @@ delay of the ``wb_`` inputs. The channels are plain. They hold no cells and
 carry only the top's straps and wires.
 
 The strip is not sized by area. The routed top holds 4,326 um2 of cells,
-band buffers included (``make vt-check`` on T7), against about 30,700 um2 of
+band buffers included (``make vt-check`` on T13), against about 30,700 um2 of
 strip. Its height keeps the centre
 units compact next to the dispatch pins, leaves room for the clock trunk, and
 keeps the horizontal wiring light. Each side of the centre carries the
@@ -749,7 +748,7 @@ operand ports and its writeback port, because the writeback buffer merges with
 the old destination that the pipe's third port reads. The 722 north pins of a
 lane alternate between M3 and M5 along the lane's core less 1 um at each end.
 They stand 0.113 um apart on average, 0.226 um on each layer, and the top's
-ports stand right above them (final DEFs of L7 and T7). Each chain is stitched
+ports stand right above them (final DEFs of L7 and T13). Each chain is stitched
 up and down one of eight vertical strips of the lane, so its ``scan_in`` and
 ``scan_out`` pins stand at the ends of its strip. ``fu_credit`` enters at the
 south centre with the dispatch pins, beside the sequencer. Lanes route on M1
@@ -763,7 +762,7 @@ the name that the flow step gives it and by its master, and fails on an
 instance that fits no class. The block counts eight lanes and the top.
 Placed cells are every standard cell but taps and fill, the count that
 ``make vt-check`` uses. The flow places fillers only, no decaps. The figures
-are from the final DEFs of L7 and T7.
+are from the final DEFs of L7 and T13.
 
 ================================  =======  =======  =========
 Class                             Lane     Top      Block
@@ -773,12 +772,12 @@ Tie cells                         0        24       24
 Scan-enable buffer tree           187      184      1,680
 Port buffers                      916      5,909    13,237
 Clock tree                        312      183      2,679
-Hold buffers                      3,384    1,568    28,640
+Hold buffers                      3,384    1,569    28,641
 Repair buffers                    1,993    4,593    20,537
 Gates remapped by timing repair   281      161      2,409
-Placed cells                      31,495   33,447   285,407
+Placed cells                      31,495   33,448   285,408
 Taps                              1,809    2,763    17,235
-Fill                              181,034  985,476  2,433,748
+Fill                              181,034  985,473  2,433,745
 SRAM macros                       8        0        64
 ================================  =======  =======  =========
 
@@ -821,13 +820,20 @@ and 240 ps therefore holds, with about 55 ps to spare in the lane.
 These figures rest on the macro's typical-only view for its clock pin and
 are estimates. On the routed top (run T6) the trunk has nine cells from
 the pin to a lane, repeaters about 140 um apart on double-width M6 and M7.
-In T7 the lane pins see the clock at 274.0 to 280.8 ps early and 316.5 to
-324.2 ps late at SS (tree report of ``make top-gds``), 295 to 303 ps midway,
-up to 13 ps over the 290 ps budget, which the lanes' spare absorbs. Flat timing across both levels (``make flat-timing`` on T7 with the
-L7 lanes) gives an insertion of 536.4 ps in func and 567.2 ps in capture at
-SS, where every branch also passes its capture gate and test mux, and
-373.3 ps and 392.4 ps at FF. The skew is 58.5 ps in func and 63.6 ps in
-capture at SS, and 62.3 ps and 80.7 ps at FF.
+In T13 the lane pins see the clock at 293.2 to 300.0 ps early and 338.0 to
+345.5 ps late at SS (tree report of the final stage, on the open extractor's
+SPEF), 316 to 323 ps midway. That is up to 33 ps over the 290 ps budget, and
+the lanes' spare absorbs it. The router's own SPEF had put the same pins of
+T7 at 295 to 303 ps midway, because it reads the long, wide trunk wires
+faster.
+
+Flat timing across both levels (``make flat-timing`` on T13 with the L7
+lanes, both SPEFs from the open extractor) gives an insertion of 557.3 ps in
+func and 587.4 ps in capture at SS, where every branch also passes its
+capture gate and test mux, and 393.5 ps and 412.3 ps at FF. The skew is
+66.0 ps in func and 74.1 ps in capture at SS, and 72.7 ps and 90.9 ps at FF.
+The same check on the router's own SPEFs had read T7 at 536.4 ps and 567.2 ps
+of insertion at SS and 80.7 ps of skew at most.
 
 =========================================================  ======
 Skew across every register and SRAM clock pin of ``clk``   Budget
@@ -857,19 +863,39 @@ Each bump is modelled as source points over its landing pad, not as a single
 point. The lane's grid has M5 straps every 2.16 um and M6 straps every
 4.32 um. The top's M8 and M9 pairs every 6.4 um and M7 straps every 7.2 um
 were sized on the lane's abstract before the lanes' power pins were fixed.
-Sign-off's IR check gives the routed lane 0.265% (1.67 mV), against its
-0.4% (fourth lane sign-off run, estimate, as it rests on the 1.5 mW a
-macro). On the bench's workload sign-off gives the routed top 1.58% on VDD
-and 1.56% on VSS from its bumps to the lane pins, within its 2.0%, with each
-lane drawing the 38.5 mW of its own run (run T7, estimate). Without the
-lanes' own runs at hand it reads 0.42% (run T6), from their Liberty alone.
+Sign-off's IR check gives the routed lane 0.259% on VDD and 0.266% on VSS,
+against its 0.4%, at the lane's peak power below (L7, estimate, as it rests on
+the 1.5 mW a macro). The top's drop from its bumps to the lane pins at the
+block's peak power is given in the run record of release 1.0, from that
+release's ``make signoff`` on a clean checkout of 8fa9a85. On T7, with each
+lane at the 38.51 mW of its whole workload run, sign-off read 1.58% on VDD and
+1.56% on VSS, within the top's 2.0% (estimate). Without the lanes' own runs at
+hand it read 0.42% (run T6), from their Liberty alone.
 
-Peak load is chained full-length operations on both pipes of every lane. For
-IR analysis each macro counts 1.5 mW (estimate), 96 mW for the 64 macros. At
-the design review's scale of about 1.7 W/mm2 the block draws about 0.25 W,
-some 0.4 A at 0.63 V (estimate). Static drop must stay within 3% at 1.25
-times peak power, which is 2.4% at peak. The drops of the two levels add, so
-the limit is divided between them.
+Peak load is chained full-length operations on both pipes of every lane,
+which is exactly what the testbench's ``workload`` run does in its steady
+part. Power is therefore taken over that part alone, from 403.368 ns to
+1007.832 ns of the run (514 cycles), the window over which ``pair_cycles``
+is measured. The bench prints its ends as ``power_from_ns`` and
+``power_to_ns``. Averaged over the whole run, the reset, the pipes filling
+and draining, and the register reads at the end would dilute the peak.
+
+=====================================  ========  ===================================
+Power at SS                            mW        Run
+=====================================  ========  ===================================
+One lane, steady window                42.09     L7 sign-off
+One lane, whole ``workload`` run       38.51     L7 sign-off
+Top's own cells, steady window         10.67     Sign-off's power check alone, on
+                                                 T7's layout
+Block at peak, 8 x 42.09 + 10.67       347.4     From the rows above
+=====================================  ========  ===================================
+
+For IR analysis each macro counts 1.5 mW, 96 mW for the 64 macros, so every
+figure here is an estimate. The block's 347.4 mW at peak is about 0.55 A at
+0.63 V, against the 0.25 W that the design review's scale of about 1.7 W/mm2
+gave. Static drop must stay within 3% at 1.25 times peak power (434 mW),
+which is 2.4% at peak. The drops of the two levels add, so the limit is
+divided between them.
 
 ============================  =====  =========
 Share at peak power, SS       Limit  At 0.63 V
@@ -927,8 +953,8 @@ activity and 12 mW for its eight macros. The top's own cells
 draw 9.9 mW in slot 0 and 3.3 mW in the others. Slot 3, with lanes 6 and 7 at
 the east end, is the worst on both rails, ahead of slot 0 in which the top
 also shifts. The figures below are from ``make shift-ir`` on the routed lane
-and the routed top with its extracted parasitics, and rest on the macro's
-1.5 mW, so they are estimates.
+and the routed top with its extracted parasitics (L7 and T7), and rest on
+the macro's 1.5 mW, so they are estimates.
 
 ==================================  ================  ================  =====
 Drop in the worst shift period, SS  VDD               VSS               Limit
@@ -989,10 +1015,14 @@ Targets
 -------
 
 All targets are at SS, 0.63 V and 100 C with OCV, and hold is also checked at
-FF. Every figure below comes from the release run, ``make signoff`` on a
-clean checkout of 82b380d brought forward to 3e8b981, which built the lane
-as run L7 and the top as run T7. Figures that span both levels come from
-the project's own checks on those two runs together.
+FF. Each figure names its run. The lane's come from its whole sign-off run
+on the L7 layout (SIGNOFF PASS, 29 checks), which takes power over the
+workload's steady window. The top's come from the final report of run
+T13, timed on the open extractor's SPEF, which reproduces sign-off's slack
+on T7 to 0.01 ps. Figures that span both levels come from the project's own
+checks on T13 with the L7 lanes. The release run, ``make signoff`` on a
+clean checkout of 8fa9a85, builds L7 and T13 again, and its sign-off
+verdicts are given in the run record of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -1003,27 +1033,34 @@ the project's own checks on those two runs together.
      - Run, check
    * - Insertion delay
      - 595 ps
-     - 536.4 ps in func and 567.2 ps in capture at SS, 373.3 ps and
-       392.4 ps at FF. Lane alone 185.6 ps of its 240 ps (estimate)
-     - ``make flat-timing`` on T7 with the L7 lanes, ``make lane-final``
+     - 557.3 ps in func and 587.4 ps in capture at SS, 393.5 ps and
+       412.3 ps at FF. Lane alone 185.6 ps of its 240 ps (estimate)
+     - ``make flat-timing`` on T13 with the L7 lanes, ``make lane-final``
        on L7
    * - Skew
      - 100 ps
-     - 80.7 ps at most over the modes and corners (58.5 ps in func at SS).
-       Lane alone 25.5 ps of its 50 ps (estimate)
-     - ``make flat-timing`` on T7 with the L7 lanes, L7 sign-off
+     - 66.0 ps in func and 74.1 ps in capture at SS, 72.7 ps and 90.9 ps
+       at FF. Lane alone 25.5 ps of its 50 ps (estimate)
+     - ``make flat-timing`` on T13 with the L7 lanes, L7 sign-off
+   * - Setup and hold of each level
+     - No negative slack
+     - Lane setup +24.5 ps at SS and hold +8.0 ps at FF. Top setup
+       +36.0 ps in func, +211.3 ps in shift and +32.9 ps in capture at SS,
+       hold +9.1 ps, +13.3 ps and +7.0 ps at FF
+     - L7 sign-off, final report of T13
    * - Setup and hold across both levels
      - No negative slack
-     - Setup +0.4 ps (capture, SS), hold +8.8 ps (FF)
-     - ``make flat-timing`` on T7 with the L7 lanes
+     - Setup +5.3 ps in func and +2.7 ps in capture at SS, hold +8.0 ps
+       at FF
+     - ``make flat-timing`` on T13 with the L7 lanes
    * - SLVT cells
      - At most 35%
      - Lane 2.27%, top 4.02%, block 2.48%
-     - ``make vt-check`` on L7 and T7
+     - ``make vt-check`` on L7 and T13
    * - Hold buffers
      - Under 8% of cell area
-     - Lane 5.75%, top 3.14%, block 5.50%
-     - ``make vt-check`` on L7 and T7
+     - Lane 5.75%, top 3.15%, block 5.50%
+     - ``make vt-check`` on L7 and T13
    * - Lane utilization
      - 54%
      - 54.6% placed, 57.5% routed
@@ -1031,12 +1068,13 @@ the project's own checks on those two runs together.
    * - Channels
      - At most 12 um
      - 11.952 um
-     - Final DEF of T7, floorplan check
+     - Final DEF of T13, floorplan check
    * - Static IR drop
      - 3% at 1.25 times peak
-     - Lane 0.265% of its 0.4%, top 1.58% on VDD and 1.56% on VSS of its
-       2.0% (estimates)
-     - L7 and T7 sign-off
+     - Lane 0.259% on VDD and 0.266% on VSS of its 0.4%, at 42.09 mW
+       (estimate). The top's share of 2.0% at the block's 347.4 mW is
+       judged by the release run and given in the run record of release 1.0
+     - L7 sign-off, the release run
    * - Static IR drop, shift
      - 3% in the worst shift period
      - Sum 0.846%, lane 0.119%, top 0.730%, the worst rail of each
@@ -1049,11 +1087,13 @@ the project's own checks on those two runs together.
    * - Sustained rate
      - 16 cycles per two operations
      - 16.00
-     - ``workload`` run, L7 and T7 sign-off
+     - ``workload`` run, L7 sign-off, the top's sign-off bench at
+       b466a35
    * - Reallocation
      - 4 cycles
      - 4
-     - ``realloc`` run, L7 and T7 sign-off
+     - ``realloc`` run, L7 sign-off, the top's sign-off bench at
+       b466a35
 
 Changes after the reviews
 -------------------------
