@@ -20,7 +20,8 @@ The table gives the budgets of func and capture mode. In shift mode the scan
 pins have 1,000 ps each way, counted from the mean arrival of ``scan_clk`` at
 its registers, and the functional ports, which the tester neither drives nor
 reads while shifting, take the same 1,000 ps. These are the block's
-constraints, which sign-off checked in all three modes on T7.
+constraints, which sign-off checked in all three modes on T7 and the final
+report of T13 times in all three.
 
 =======================  ===========================  =====  ===================================
 Edge                     Ports                        Dir    Budget
@@ -49,7 +50,7 @@ West, south end          ``clk``                      in     Clock, see below
 =======================  ===========================  =====  ===================================
 
 Lane ``L`` spans x = 97.488L to 97.488L + 85.536 um and y = 39.960 to
-208.980 um (final DEF of T7), and its 722 ports sit on the die edge directly
+208.980 um (final DEF of T13), and its 722 ports sit on the die edge directly
 above its own pins, 0.113 um apart on average and alternating between M3 and
 M5, grouped by pipe. The north pins of lane 0 start at x = 2.097 um and those
 of lane 7 end at x = 765.852 um. The per-lane fields are packed as the
@@ -70,25 +71,29 @@ Clocks
 ``clk`` is the core clock, 850 MHz (1.176 ns), entering at the southwest
 corner on M6. Insertion from the ``clk`` pin to every register and SRAM clock
 pin must stay within 595 ps, and skew across them within 100 ps. Flat timing
-of the routed top with its routed lanes (``make flat-timing`` on T7 with the
-L7 lanes) measures them over all 59,207 clock sinks:
+of the routed top with its routed lanes (``make flat-timing`` on T13 with the
+L7 lanes, both SPEFs from the open extractor that sign-off runs) measures
+them over all 59,207 clock sinks:
 
 =======  ======  =========  =========  =======
 Mode     Corner  Earliest   Latest     Skew
 =======  ======  =========  =========  =======
-func     SS      410.0 ps   536.4 ps   58.5 ps
-func     FF      267.5 ps   373.3 ps   62.3 ps
-capture  SS      433.2 ps   567.2 ps   63.6 ps
-capture  FF      267.5 ps   392.4 ps   80.7 ps
+func     SS      421.7 ps   557.3 ps   66.0 ps
+func     FF      275.8 ps   393.5 ps   72.7 ps
+capture  SS      441.5 ps   587.4 ps   74.1 ps
+capture  FF      275.8 ps   412.3 ps   90.9 ps
 =======  ======  =========  =========  =======
 
 The latest arrival is the insertion that the 595 ps limit applies to, and
 skew is the spread of the arrivals taken midway between early and late.
 Port budgets count from the mean arrival of ``clk`` at the block's
 registers, which sign-off puts at 464.7 ps in func and 494.0 ps in capture
-at SS, and at 316.0 ps and 333.8 ps at FF (T7). The chip times its side of
-each port against its own register clocks and that arrival. The figures
-rest on the macro's typical-only timing view and are estimates.
+at SS, and at 316.0 ps and 333.8 ps at FF (T7). The final report of T13 puts
+it at 464.3 ps and 315.9 ps in func. The chip times its side of each port
+against its own register clocks and that arrival. The figures rest on the
+macro's typical-only timing view and are estimates. The router's own SPEFs
+read the trunk faster and had given T7 an insertion of 567.2 ps and a skew
+of 80.7 ps at most, so only figures on the open extractor's SPEF apply.
 
 ``axi_clk`` is ``clk`` divided by two inside the block, from the same tree.
 The ``s_axi_`` ports are sampled and launched on the rising ``clk`` edges that
@@ -141,7 +146,7 @@ top's eight chains. A pair's chain ``c`` runs through chain ``c`` of its even
 lane and then of its odd lane, 1,718 flops in all. Seven of the top's chains
 have 520 flops, and its chain 7 (``scan_in[15]`` to ``scan_out[15]``) has 519
 and unloads the complement of what was loaded (``make scan-map`` on L7 and
-T7).
+T7, whose chains T13 keeps).
 
 To load and unload:
 
@@ -161,7 +166,8 @@ To load and unload:
    padding bits and its chain of 519 takes 1,199.
 
 The block's shift simulation (``make scan-sim-top`` on T7 with the L7 lanes)
-loads and unloads every chain in this order and passed in the release run.
+loads and unloads every chain in this order, and it passed in ``make
+signoff`` at 3e8b981.
 
 To capture, keep ``scan_clk`` low, keep ``clk`` running at 850 MHz, and
 lower ``scan_en``. Every lane pair and the top then receive exactly two
@@ -209,7 +215,7 @@ checkerboard, 30 bumps a rail, each landing on a 16 um pad over the straps
 of its own rail. The bump centres are at x = 33.994 + 50i um (i from 0 to
 14) and y = 32.055 + 50j um (j from 0 to 3). A bump is VDD where i + j is
 even and VSS where it is odd, so the southwest bump at (33.994, 32.055) is
-VDD. These positions come from the top's power-grid stage of T7, which also
+VDD. These positions come from the top's power-grid stage of T13, which also
 gives sign-off its feed points, and the chip's bumps must stand there for
 the drops below to hold. The block's grid runs on M8 and M9 in the top and
 on M6 and below in the lanes.
@@ -217,11 +223,17 @@ on M6 and below in the lanes.
 Static IR drop inside the block is budgeted at 2.4% of 0.63 V at peak power
 (0.4% in a lane and 2.0% from the bumps to the lane power pins), which is 3%
 at 1.25 times peak. Drop in the package and bumps is outside that budget.
-Peak power is not yet measured. For IR analysis each of the 64 macros counts
-1.5 mW, an estimate. On the bench's workload sign-off reads 0.26% in the
-lane and 1.58% from the bumps to the lane pins (estimates, since they rest
-on that figure), and the worst shift period reads 0.846% for both levels
-together (``make shift-ir``).
+
+Peak power is taken over the steady part of the bench's ``workload`` run,
+the chained full-length operations on both pipes over which ``pair_cycles``
+is measured. A lane draws 42.09 mW there (L7 sign-off) and the top's own
+cells 10.67 mW (sign-off's power check alone, on T7's layout), so the block
+draws about 347 mW at peak, some 0.55 A at 0.63 V. For IR analysis each of
+the 64 macros counts 1.5 mW, so these figures are estimates. At that power
+sign-off reads 0.259% on VDD and 0.266% on VSS inside the lane (L7). The
+top's drop from the bumps to the lane pins at the block's peak is given in
+the run record of release 1.0. The worst shift period reads 0.846% for both
+levels together (``make shift-ir`` on L7 and T7).
 
 Hand-off views
 --------------
@@ -275,40 +287,61 @@ File                          Content
 ============================  ==================================================
 
 The top's timing reports time each lane by its Liberty view, so paths inside
-a lane appear only in the flat report. Sign-off extracts its own parasitics,
-so its slack can differ from these reports. On T7 the worst functional hold
-at FF on the writeback inputs reads +17.4 ps in ``vrf_func_hold_FF.rpt`` and
+a lane appear only in the flat report. Sign-off extracts its own parasitics.
+For T13 and the L7 lanes the handed-off SPEFs come from the same open
+extractor, which reproduced sign-off's slack on T7 to 0.01 ps. T7's reports
+read the router's own SPEF, and there the worst functional hold at FF on
+the writeback inputs read +17.4 ps in ``vrf_func_hold_FF.rpt`` against
 +8.9 ps in sign-off.
 
 Not yet signed off
 ------------------
 
-The block is not signed off. Both levels are routed, and in the release run
-the lane ended its sign-off run in SIGNOFF PASS (L7) and the top in SIGNOFF
-OPEN (T7). The top passed every check but the placement check, whose
-placement-legality item stops inside the sign-off command on the top's rows
-and gives no verdict, a fault of the command that stands as a 'tool:' row in
-the pending list. The router's own placement check (``make
-placement-check``) is clean on both final DEFs, 214,338 cells of the lane
-and 1,021,686 of the top with fill, and refuses a top with one cell half a
-site off. The open items and weak points, each with its figure:
+The block is not signed off. Both levels are routed. The lane is signed
+off: its whole sign-off run on the L7 layout, with power over the workload's
+steady window, ended in SIGNOFF PASS on 29 checks. The top is open on one
+row alone, the 'tool:' row of sign-off's placement check in the pending
+list. Its placement-legality item stops inside the sign-off command on the
+top's rows and gives no verdict (T7 in both clean-checkout runs, and T13).
+Sign-off's other placement items, placed, inside and taps, judge the top and
+pass. The router's own placement check (``make placement-check``) stands in
+for the legality item. It is clean on both final DEFs, 214,338 cells of the
+lane (L7) and 1,021,684 of the top with fill (T13), and refuses a top with
+one cell half a site off. The release run, ``make signoff`` on a clean
+checkout of 8fa9a85, builds L7 and T13 again, and its verdicts are given in
+the run record of release 1.0. The open items and weak points, each with its
+figure:
 
 * Placement legality of the top has no verdict from sign-off, as above.
 * Every figure that rests on the ``fakeram7_128x64`` macro, whose timing view
   is typical only, is an estimate, and so is its 1.5 mW for IR analysis.
 * Transition faults inside the AXI domain are not tested, because capture
-  gives the AXI flops one ``clk`` pulse of the two. Their stuck-at faults are.
+  gives the AXI flops one ``clk`` pulse of the two (second review case 4,
+  open). Their stuck-at faults are.
 * The budgets of ``fu_credit`` and ``axi_phase`` (590 ps each, the dispatch
   budget) are in the block's constraints but not among its locked targets.
-* Margins are thin. Hold at FF is +6.4 ps in capture and +8.9 ps in func in
-  the top's sign-off (T7), on the writeback inputs into the lanes, and flat
-  setup is +0.4 ps in capture at SS on the writeback tags into the lanes'
-  status registers (``make flat-timing``).
-* A long load miss stops both arithmetic pipes for its whole length. The
-  ``load_miss`` run measures a gap of 300 cycles in the pipes for a miss of
-  300 cycles.
+* Margins are thin in three places. Hold at FF on the writeback inputs into
+  the lanes is +7.0 ps in capture (final report of T13), where sign-off read
+  +6.4 ps on T7. Flat setup is +2.7 ps in capture at SS on ``wb_tag`` bit 19
+  of a lane into its status registers. That path is limited inside the lane,
+  where three hold buffers (82 ps) sit on a segment shared with short paths,
+  so only a new lane layout can take them off. Flat insertion is 587.4 ps in
+  capture at SS against 595 ps. Both flat figures are from ``make
+  flat-timing`` on T13 with the L7 lanes.
+* A long load miss stops both arithmetic pipes for its whole length (second
+  review case 5, open). The ``load_miss`` run measures a gap of 300 cycles in
+  the pipes for a miss of 300 cycles (``miss_pipe_gap``).
 * The resets' functional-mode crossing is taken on its written reason in
   the sign-off configuration, not checked, because the resets assert
   asynchronously into synchronous logic.
-* Mutants caught are 90.0% in the lane (27 of 30) and 96.7% in the top (29
-  of 30), above the 85% required, in the L7 and T7 sign-off runs.
+* Mutants caught at f75ca01 (sign-off's bench and mutant checks) are 100% in
+  the top (30 of 30) and 100% of its control logic (20 of 20). The lane
+  reaches 100% with the lane bench ``vrf_lane_tb``, an extra bench, but 90%
+  (27 of 30) by the design's bench alone, which is the figure that counts at
+  a release, against the 85% required. Its control logic is at 100%.
+* Some buffered reads are not exercised at the top. The top's bench never
+  reaches R0 against W0 entry 6, which only the lane bench reaches, and R1,
+  R3 and R4 are never served from a writeback buffer at the top.
+* The twelve bench runs that sign-off repeats for every mutant and
+  gate-level start take about 20% less processor time than at 3e8b981,
+  short of the quarter that was aimed at.
