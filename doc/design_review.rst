@@ -11,12 +11,16 @@ fix below is part of the :doc:`specification`.
 Tests are the testbench's runs, named by their plusargs (``+test=NAME``) and
 run by ``make bench`` on the RTL. Flow and sign-off runs are named by their
 make target or by the sign-off run. The state says "passes" with the runs
-that passed, or "open" with what failed or has not run. Every state below is
-that of the release run (``make signoff`` on a clean checkout of 82b380d
-brought forward to 3e8b981), in which the sign-off runs of the lane (L7) and
-the top (T7) passed all twelve bench runs on the RTL and on the netlists,
-and the own checks ran on L7 and T7. The protocol models (``make model``)
-run outside it.
+that passed, or "open" with what failed or has not run. Every state below
+reads from the current runs. "L7 sign-off" is the lane's whole sign-off run
+on the L7 layout, which ended in SIGNOFF PASS. "Top bench" is the top's
+sign-off bench and gate-level runs at b466a35, which passed all twelve bench
+runs on the RTL and on the netlists. The top's layout is run T13, and the
+own checks ran on T13 with the L7 lanes, or on T7 where T13 keeps its
+layout and a check has not run again. The release run, ``make signoff`` on a
+clean checkout of 8fa9a85, runs them all again on L7 and T13, and its
+verdicts are given in the run record of release 1.0. The protocol models
+(``make model``) run outside it.
 
 First review
 ------------
@@ -40,7 +44,8 @@ First review
      - The destination in rename's second stage is bypassed to the sources
        and old mapping read in the first stage.
      - ``+test=rename``, and the pipeline model under ``make model``
-     - Passes (``rename`` in the L7 and T7 sign-off runs, ``make model``)
+     - Passes (``rename`` in the L7 sign-off and the top bench, ``make
+       model``)
    * - 1.2
      - Credits per collector entry loop for about eight cycles. At
        ``OPC_DEPTH`` = 4 a port moves 4 groups in 8 cycles, so two
@@ -52,7 +57,7 @@ First review
      - ``+test=workload`` (``pair_cycles`` against the goal of 16),
        ``+test=conflict_free``
      - Passes (``workload`` and ``conflict_free``, 16 cycles a pair in the
-       L7 and T7 sign-off runs)
+       L7 sign-off and the top bench)
    * - 1.3
      - A short operation writes only some of the 16 groups, so the others
        keep their in-flight bits and the register is never released. After
@@ -62,7 +67,8 @@ First review
        the old destination value.
      - ``+test=masked``, ``+test=realloc`` (free count back to 32 when
        idle)
-     - Passes (``masked``, ``realloc`` with 4 cycles, L7 and T7 sign-off)
+     - Passes (``masked``, ``realloc`` with 4 cycles, L7 sign-off and top
+       bench)
    * - 1.4
      - The in-flight bit cleared only after the bank write, so a reader could
        never find its group in a writeback buffer, and the bypass was dead
@@ -74,7 +80,7 @@ First review
        ``ERROR.lane``.
      - ``+test=bypass``, with the bypass's use measured. ``ERROR`` must be
        clear at the end of every run.
-     - Passes (``bypass``, L7 and T7 sign-off)
+     - Passes (``bypass``, L7 sign-off and top bench)
    * - 1.5
      - A masked load into ``v1`` had no port to read the old ``v1``, so
        masked-off elements took whatever the W2 entry held.
@@ -82,7 +88,7 @@ First review
      - R6 reads ``v0`` and then the old destination of a masked or short
        load, into the W2 entry.
      - ``+test=masked``
-     - Passes (``masked``, L7 and T7 sign-off)
+     - Passes (``masked``, L7 sign-off and top bench)
    * - 1.6
      - With ``scan_clk`` stopped for capture, a glitch-free clock mux never
        leaves the phase clock and its synchronizer swallows both ``clk``
@@ -95,9 +101,11 @@ First review
        ``slack`` check in capture mode
      - Passes. ``make scan-sim-top`` on T7 with the L7 lanes loads every
        chain of the block, gives each controller's two ``clk`` pulses in
-       capture and checks the unload, and sign-off's ``slack`` check passes
-       in capture mode at SS, TT and FF (T7). The bench run
-       ``both_resets,capture`` passes in the L7 and T7 sign-off runs.
+       capture and checks the unload. Sign-off's ``slack`` check passed in
+       capture mode at SS, TT and FF on T7, and the final report of T13
+       reads +32.9 ps of setup at SS and +7.0 ps of hold at FF in capture.
+       The bench run ``both_resets,capture`` passes in the L7 sign-off and
+       the top bench.
        ``scan_phase_top`` rested high after a whole round until its gate was
        moved to slot 1 (specification, section Modes).
    * - 1.7
@@ -111,7 +119,7 @@ First review
      - ``+test=core_reset`` and ``+test=axi_reset`` in mid-traffic, with
        an access in the first cycle after each reset and ``axi_phase``
        checked for its period
-     - Passes (``core_reset``, ``axi_reset``, L7 and T7 sign-off)
+     - Passes (``core_reset``, ``axi_reset``, L7 sign-off and top bench)
    * - 1.8
      - With the sequencer queue one slot short, two instructions accepted in
        consecutive cycles leave the second with no slot. Stores alone could
@@ -120,7 +128,7 @@ First review
      - ``disp_ready`` reserves registers, queue slots and history entries
        from acceptance.
      - ``+test=limits``, checking the cycle in which ready falls
-     - Passes (``limits``, L7 and T7 sign-off)
+     - Passes (``limits``, L7 sign-off and top bench)
    * - 1.9
      - ``scan_out`` showed the pair that had just shifted. Its select moved
        before that pair's clock arrived, so the pin changed twice in a slot.
@@ -129,8 +137,9 @@ First review
      - Shift simulation of the block (one strobe per slot), and the
        ``slack`` check in shift mode at SS and FF
      - Passes. ``make scan-sim-top`` on T7 with the L7 lanes unloads every
-       pair through ``scan_out``, and the ``slack`` check passes in shift
-       mode at SS, TT and FF (T7).
+       pair through ``scan_out``. The ``slack`` check passed in shift mode
+       at SS, TT and FF on T7, and the final report of T13 reads +211.3 ps
+       of setup and +13.3 ps of hold in shift.
    * - 1.10
      - About 5,900 ``opnd_`` and ``wb_`` ports sat over lanes that block M1
        to M6, with no room for their port buffers.
@@ -140,9 +149,10 @@ First review
      - The ``electrical`` check at the top, and the floorplan check in
        ``make ci``
      - Passes. The band is 5.130 um and holds all 5,776 port buffers, and
-       hold buffers between them and the lane pins stay in it. The routed
-       top has no router violation and passes ``electrical`` in every mode
-       and corner (T7).
+       hold buffers between them and the lane pins stay in it. T13 routes
+       with no router violation, and the slew, capacitance and fanout
+       reports of its final stage are empty in every mode and corner. The
+       ``electrical`` check passed in every mode and corner on T7.
    * - 1.11
      - Port budgets at the top count from the top's registers, which must
        sit at the lanes' mean arrival. A 330 ps trunk and a 260 to 300 ps
@@ -152,12 +162,14 @@ First review
        balanced to the lanes' mean, and lanes close hold against -50 ps of
        input delay.
      - Flat timing script and hold-buffer share
-     - Passes. ``make flat-timing`` on T7 with the L7 lanes gives 536.4 ps
-       of insertion in func and 567.2 ps in capture at SS, a skew of
-       80.7 ps at most, and hold +8.8 ps at FF. The lane pins came out up
-       to 13 ps over their 290 ps budget, which the lane's spare absorbs.
+     - Passes. ``make flat-timing`` on T13 with the L7 lanes, both SPEFs
+       from the open extractor, gives 557.3 ps of insertion in func and
+       587.4 ps in capture at SS, a skew of 90.9 ps at most, setup +2.7 ps
+       at SS and hold +8.0 ps at FF. The lane pins came out up to 33 ps
+       over their 290 ps budget, which the lane's spare absorbs. On the
+       router's own SPEFs the check had read T7 at 567.2 ps and 80.7 ps.
        ``make vt-check`` gives 5.50% hold buffers over the block (L7 and
-       T7).
+       T13).
    * - 1.12
      - The IR split gave the lane more drop than it uses and the top less.
        The checkerboard gives each rail half the bump density of a case that
@@ -166,9 +178,13 @@ First review
      - 0.4% in the lane and 2.0% at the top. Bumps are modelled as pad-sized
        sources, and the M8 and M9 straps are sized from a grid-only run.
      - The ``ir`` check at each level, and the shift-period IR script
-     - Passes (estimate). The lane reads 0.26% and the top 1.58% on the
-       bench's workload (L7 and T7 sign-off), and ``make shift-ir`` gives
-       0.846% for both levels in the worst shift slot (lanes 6 and 7).
+     - Open for the top at peak power, which no run before the release
+       run has judged. Its figure at the block's 347.4 mW is given in the
+       run record of release 1.0. The lane passes with 0.259% on VDD and 0.266% on VSS at
+       its 42.09 mW (L7 sign-off), and ``make shift-ir`` gives 0.846% for
+       both levels in the worst shift slot (lanes 6 and 7, L7 and T7). All
+       are estimates. At the 38.51 mW of a lane's whole run the top had
+       read 1.58% (T7 sign-off).
 
 The first review also noted that the size limits allow twice the cell
 estimates. That is intended, because synthesis settings alone move the count
@@ -195,7 +211,7 @@ Second review
      - The block sends a load grant on R6, which reserves a W2 entry, before
        each load writeback, and each grant spends a load/store credit.
      - ``+test=masked``, ``+test=store_stall``
-     - Passes (``masked``, ``store_stall``, L7 and T7 sign-off). The
+     - Passes (``masked``, ``store_stall``, L7 sign-off and top bench). The
        ``lockstep`` run drives a writeback whose tag names no entry and
        checks ``ERROR.lane``.
    * - 2.2
@@ -205,7 +221,7 @@ Second review
      - ``fu_credit`` inputs, one for each pipe and one for the load/store
        unit. A group is sent only against a credit.
      - ``+test=store_stall``, with credits withheld in mid-stream
-     - Passes (``store_stall``, L7 and T7 sign-off)
+     - Passes (``store_stall``, L7 sign-off and top bench)
    * - 2.3
      - With both resets asserted the divider stops, so ``axi_clk`` has no
        edge and the synchronous AXI reset never reaches the AXI flops. When
@@ -242,9 +258,10 @@ Second review
      - The load unit grants a load/store credit only when it holds the data
        of its next group, so W2 entries are held briefly.
      - ``+test=masked``, ``+test=store_stall``, ``+test=load_miss``
-     - Open. ``load_miss`` passes in the L7 and T7 sign-off runs: a masked
-       and a short load miss for 300 cycles beside independent arithmetic,
-       results are correct, and dispatch, commits and releases go on. But
+     - Open. ``load_miss`` passes in the L7 sign-off and the top bench. A
+       masked and a short load miss for 300 cycles beside independent
+       arithmetic, results are correct, and dispatch, commits and releases
+       go on. But
        the pipes' groups share the load's commands, so both pipes still
        stop for the whole miss (``miss_pipe_gap`` 300). The fix keeps W2
        free, not the pipes.
@@ -288,4 +305,5 @@ Found by the protocol models
      - The pipeline model's ``PICKUP_CHECK`` variant under ``make model``,
        which must be rejected as a deadlock, and the testbench's
        protocol-model cases in ``+test=bypass``
-     - Passes (``make model``, ``bypass`` in the L7 and T7 sign-off runs)
+     - Passes (``make model``, ``bypass`` in the L7 sign-off and the top
+       bench)
