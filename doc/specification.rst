@@ -1102,9 +1102,9 @@ The architecture was reviewed twice before design work. Five fixes of the
 second review are part of this specification: the ``fu_credit`` inputs, the
 load grant before each load writeback, the load unit's rule of granting a
 credit only with its next group's data, the stretched AXI reset, and the
-scan phase counter's cleared start. Section Resets gives the state of the
-AXI outputs after a reset of both domains, which the stretched AXI reset
-was meant to define. The sixth case, the single capture pulse of the AXI
+scan phase counter's cleared start. With the stretched AXI reset the AXI
+outputs are known and low from the first cycle after a reset of both
+domains (section Resets). The sixth case, the single capture pulse of the AXI
 flops, stays open.
 
 Two later changes are also part of it. The protocol models added the pickup
