@@ -160,6 +160,66 @@ the paths or report lines, the diagnosis and the fix.
      - 0
      - 4,326 um2 (33,447 cells)
      - ``release-signoff``
+   * - T8
+     - top, bf3b93b, lanes of L7 with views from the open extractor
+     - routed, repair stage
+     - +47.8
+     - 0
+     - -8.8
+     - 1 track
+     - 0
+     - not kept
+     - ``top-third-pass``
+   * - T9
+     - top, ab1788a, as T8, writeback hold repaired at global route with 20 ps in hand
+     - routed, repair stage
+     - +46.2
+     - 0
+     - -9.5
+     - not kept
+     - 0
+     - not kept
+     - ``top-third-pass``
+   * - T10
+     - top, 1b99b39, as T9 with 45 ps in hand
+     - routed
+     - +45.6
+     - 0
+     - -8.6
+     - not kept
+     - 0
+     - not kept
+     - ``top-third-pass``
+   * - T11
+     - top, as T10, lane inputs padded in the repair stage
+     - routed, repair stage
+     - -10.9
+     - -17.9
+     - +7.8
+     - not kept
+     - 0
+     - not kept
+     - ``top-third-pass``
+   * - T12
+     - top, as T11, padding held to each pin's setup
+     - routed, repair stage, flat timing
+     - +9.1 (flat -34.5)
+     - 0
+     - +7.8
+     - not kept
+     - 0
+     - not kept
+     - ``top-third-pass``
+   * - T13
+     - top, 8fa9a85, T7's stages and the L7 views, open extractor in the repair stage
+     - routed, repair stage, flat timing
+     - +32.9 (flat +2.7)
+     - 0
+     - +7.0 (flat +8.0)
+     - 1 track
+     - 0
+     - 4,326 um2 (33,448 cells)
+     - ``top-third-pass``
 
 The figures of L1 to L4 come from the stage reports of ``make lane-place``,
 ``make lane-cts`` and ``make lane-final``, and from the sign-off runs that
@@ -171,5 +231,9 @@ entry. L6 is L5 again from an empty folder, and T4 to T6 come from
 ``make top-gds`` on it, T5 and T6 with the repair stage on the routed top.
 L7 and T7 come from ``make signoff`` on a clean checkout, and their setup
 and hold are sign-off's. Two later clean checkouts (82dfb22, and 82b380d
-for the release) built them again with equal figures.
+for the release) built them again with equal figures. T8 to T13 come from
+``make top-final`` in one build folder, their setup and hold from the
+repair stage's final report on the open extractor's SPEF, which matches
+sign-off's, and the flat figures from ``make flat-timing``. The cell area
+and overflow of T8 to T12 were not kept.
 ``signoff.csv`` holds the recorded figures of the sign-off runs.
