@@ -128,6 +128,24 @@ block's mean, which every lane shares, so no trunk balance toward the east
 pair moves this path without moving every lane. We left it, with +2.7 ps
 in hand.
 
+The balance behind both margins
+-------------------------------
+
+Both thin margins come back to one figure. The clock tree stage balances
+the top's registers against the lanes' mean on placement estimates, and
+leaves the top ahead by less than one pad (4.2 ps at SS in T13). Routed
+and extracted as sign-off does, T13 puts the lanes' mean register arrival
+40.6 ps after the top's at SS and 40.1 ps at FF, against the 15 to 20 ps
+that the specification's skew and lane-budget tables allow. The top's own
+sign-off counts every port budget from a top register, so it reads the
+writeback inputs as arriving 40 ps early at the lanes: their hold is thin
+there (+7.0 ps) and their setup generous (+32.9 ps). Flat timing counts
+from the block's mean, which the lanes' registers dominate, so it reads the
+same paths the other way (hold +35 ps at SS, setup +2.7 ps). Balancing on
+the routed trunk, with pads added to the top's feed after routing, would
+bring the two views together. It was not tried: it changes the clock tree
+of a routed top, and T8 to T12 had used the session's time.
+
 What went unchecked
 -------------------
 
