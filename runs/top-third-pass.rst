@@ -144,7 +144,7 @@ from the block's mean, which the lanes' registers dominate, so it reads the
 same paths the other way (hold +35 ps at SS, setup +2.7 ps). Balancing on
 the routed trunk, with pads added to the top's feed after routing, would
 bring the two views together. It was not tried: it changes the clock tree
-of a routed top, and T8 to T12 had used the session's time.
+of a routed top, and is left for the next pass.
 
 What went unchecked
 -------------------
