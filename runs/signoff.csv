@@ -1,8 +1,10 @@
 name,figure,value
 vrf,bench_miss_pipe_gap,300
 vrf,bench_pair_cycles,16
+vrf,bench_power_from_ns,403.368
+vrf,bench_power_to_ns,1007.83
 vrf,bench_realloc_cycles,4
-vrf,cell_area_um2,4326.19
+vrf,cell_area_um2,4326.27
 vrf,core_area_um2,163604
 vrf,die_area_um2,164434
 vrf,excepted_endpoints,14722
@@ -10,11 +12,11 @@ vrf,exceptions,10
 vrf,hold_slack_ns,0.006407
 vrf,max_delays_ns,1.176
 vrf,period_ns,1.176
-vrf,power_mw,316.603
+vrf,power_mw,347.414
 vrf,setup_slack_ns,0.031199
 vrf,synth_cells,20981
 vrf,timed_endpoints,44986
-vrf,wire_length_um,386393
+vrf,wire_length_um,386396
 vrf_lane,bench_miss_pipe_gap,300
 vrf_lane,bench_pair_cycles,16
 vrf_lane,bench_power_from_ns,403.368
