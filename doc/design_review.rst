@@ -102,8 +102,8 @@ First review
      - Passes. ``make scan-sim-top`` on T7 with the L7 lanes loads every
        chain of the block, gives each controller's two ``clk`` pulses in
        capture and checks the unload. Sign-off's ``slack`` check passed in
-       capture mode at SS, TT and FF on T7, and the final report of T13
-       reads +32.9 ps of setup at SS and +7.0 ps of hold at FF in capture.
+       capture mode at SS, TT and FF on T13 in the release run, with
+       +31.2 ps of setup at SS and +6.4 ps of hold at FF in capture.
        The bench run ``both_resets,capture`` passes in the L7 sign-off and
        the top bench.
        ``scan_phase_top`` rested high after a whole round until its gate was
@@ -138,8 +138,8 @@ First review
        ``slack`` check in shift mode at SS and FF
      - Passes. ``make scan-sim-top`` on T7 with the L7 lanes unloads every
        pair through ``scan_out``. The ``slack`` check passed in shift mode
-       at SS, TT and FF on T7, and the final report of T13 reads +211.3 ps
-       of setup and +13.3 ps of hold in shift.
+       at SS, TT and FF on T13 in the release run, with +214.9 ps of setup
+       and +13.3 ps of hold in shift.
    * - 1.10
      - About 5,900 ``opnd_`` and ``wb_`` ports sat over lanes that block M1
        to M6, with no room for their port buffers.
@@ -178,9 +178,8 @@ First review
      - 0.4% in the lane and 2.0% at the top. Bumps are modelled as pad-sized
        sources, and the M8 and M9 straps are sized from a grid-only run.
      - The ``ir`` check at each level, and the shift-period IR script
-     - Open for the top at peak power, which no run before the release
-       run has judged. Its figure at the block's 347.4 mW is given in the
-       run record of release 1.0. The lane passes with 0.259% on VDD and 0.266% on VSS at
+     - Passes. The top reads 1.73% on VDD and 1.71% on VSS at the block's
+       347.4 mW (T13 sign-off in the release run). The lane passes with 0.259% on VDD and 0.266% on VSS at
        its 42.09 mW (L7 sign-off), and ``make shift-ir`` gives 0.846% for
        both levels in the worst shift slot (lanes 6 and 7, L7 and T7). All
        are estimates. At the 38.51 mW of a lane's whole run the top had

@@ -227,13 +227,12 @@ at 1.25 times peak. Drop in the package and bumps is outside that budget.
 Peak power is taken over the steady part of the bench's ``workload`` run,
 the chained full-length operations on both pipes over which ``pair_cycles``
 is measured. A lane draws 42.09 mW there (L7 sign-off) and the top's own
-cells 10.67 mW (sign-off's power check alone, on T7's layout), so the block
-draws about 347 mW at peak, some 0.55 A at 0.63 V. For IR analysis each of
-the 64 macros counts 1.5 mW, so these figures are estimates. At that power
-sign-off reads 0.259% on VDD and 0.266% on VSS inside the lane (L7). The
-top's drop from the bumps to the lane pins at the block's peak is given in
-the run record of release 1.0. The worst shift period reads 0.846% for both
-levels together (``make shift-ir`` on L7 and T7).
+cells 10.68 mW (T13, release run), so the block draws 347.4 mW at peak, some
+0.55 A at 0.63 V. For IR analysis each of the 64 macros counts 1.5 mW, so
+these figures are estimates. At that power sign-off reads 0.259% on VDD and
+0.266% on VSS inside the lane (L7), and 1.73% on VDD and 1.71% on VSS from
+the bumps to the lane pins (T13, release run). The worst shift period reads
+0.846% for both levels together (``make shift-ir`` on L7 and T7).
 
 Hand-off views
 --------------
@@ -321,12 +320,14 @@ figure:
 * The budgets of ``fu_credit`` and ``axi_phase`` (590 ps each, the dispatch
   budget) are in the block's constraints but not among its locked targets.
 * Margins are thin in three places. Hold at FF on the writeback inputs into
-  the lanes is +7.0 ps in capture (final report of T13), where sign-off read
-  +6.4 ps on T7. Flat setup is +2.7 ps in capture at SS on ``wb_tag`` bit 19
-  of a lane into its status registers. That path is limited inside the lane,
-  where three hold buffers (82 ps) sit on a segment shared with short paths,
-  so only a new lane layout can take them off. Flat insertion is 587.4 ps in
-  capture at SS against 595 ps. Both flat figures are from ``make
+  the lanes is +6.4 ps in capture (T13 sign-off in the release run). Flat
+  setup is +2.7 ps in capture at SS on ``wb_tag`` bit 19 of a lane into its
+  status registers, a path limited inside the lane, where three hold
+  buffers (82 ps) sit on a segment shared with short paths. Flat insertion
+  is 587.4 ps in capture at SS against 595 ps. The first two share a cause:
+  routed, the lanes' registers sit 40.6 ps after the top's at SS, against
+  the 15 to 20 ps of the specification's budgets, because the clock tree is
+  balanced on placement estimates. The flat figures are from ``make
   flat-timing`` on T13 with the L7 lanes.
 * A long load miss stops both arithmetic pipes for its whole length (second
   review case 5, open). The ``load_miss`` run measures a gap of 300 cycles in

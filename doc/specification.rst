@@ -865,9 +865,11 @@ point. The lane's grid has M5 straps every 2.16 um and M6 straps every
 were sized on the lane's abstract before the lanes' power pins were fixed.
 Sign-off's IR check gives the routed lane 0.259% on VDD and 0.266% on VSS,
 against its 0.4%, at the lane's peak power below (L7, estimate, as it rests on
-the 1.5 mW a macro). The top's drop from its bumps to the lane pins at the
-block's peak power is given in the run record of release 1.0, from that
-release's ``make signoff`` on a clean checkout of 8fa9a85. On T7, with each
+the 1.5 mW a macro). At the block's peak power of 347.4 mW, with each lane
+at the 42.09 mW of its own run, sign-off reads 1.73% on VDD and 1.71% on VSS
+from the top's bumps to the lane pins (T13 in the release run, estimate),
+within the top's 2.0%. Together with the lane's 0.266% that is 1.99%, inside
+the 2.4% at peak. On T7, with each
 lane at the 38.51 mW of its whole workload run, sign-off read 1.58% on VDD and
 1.56% on VSS, within the top's 2.0% (estimate). Without the lanes' own runs at
 hand it read 0.42% (run T6), from their Liberty alone.
@@ -1017,12 +1019,10 @@ Targets
 All targets are at SS, 0.63 V and 100 C with OCV, and hold is also checked at
 FF. Each figure names its run. The lane's come from its whole sign-off run
 on the L7 layout (SIGNOFF PASS, 29 checks), which takes power over the
-workload's steady window. The top's come from the final report of run
-T13, timed on the open extractor's SPEF, which reproduces sign-off's slack
-on T7 to 0.01 ps. Figures that span both levels come from the project's own
-checks on T13 with the L7 lanes. The release run, ``make signoff`` on a
-clean checkout of 8fa9a85, builds L7 and T13 again, and its sign-off
-verdicts are given in the run record of release 1.0.
+workload's steady window. The top's come from its sign-off run on T13 in the
+release run, ``make signoff`` on a clean checkout of 8fa9a85, which built
+L7 and T13 again. Figures that span both levels come from the project's own
+checks on T13 with the L7 lanes.
 
 .. list-table::
    :header-rows: 1
@@ -1045,9 +1045,9 @@ verdicts are given in the run record of release 1.0.
    * - Setup and hold of each level
      - No negative slack
      - Lane setup +24.5 ps at SS and hold +8.0 ps at FF. Top setup
-       +36.0 ps in func, +211.3 ps in shift and +32.9 ps in capture at SS,
-       hold +9.1 ps, +13.3 ps and +7.0 ps at FF
-     - L7 sign-off, final report of T13
+       +34.2 ps in func, +214.9 ps in shift and +31.2 ps in capture at SS,
+       hold +8.9 ps, +13.3 ps and +6.4 ps at FF
+     - L7 and T13 sign-off in the release run
    * - Setup and hold across both levels
      - No negative slack
      - Setup +5.3 ps in func and +2.7 ps in capture at SS, hold +8.0 ps
@@ -1071,10 +1071,10 @@ verdicts are given in the run record of release 1.0.
      - Final DEF of T13, floorplan check
    * - Static IR drop
      - 3% at 1.25 times peak
-     - Lane 0.259% on VDD and 0.266% on VSS of its 0.4%, at 42.09 mW
-       (estimate). The top's share of 2.0% at the block's 347.4 mW is
-       judged by the release run and given in the run record of release 1.0
-     - L7 sign-off, the release run
+     - Lane 0.259% on VDD and 0.266% on VSS of its 0.4%, at 42.09 mW;
+       top 1.73% on VDD and 1.71% on VSS of its 2.0%, at the block's
+       347.4 mW (estimates)
+     - L7 and T13 sign-off in the release run
    * - Static IR drop, shift
      - 3% in the worst shift period
      - Sum 0.846%, lane 0.119%, top 0.730%, the worst rail of each
