@@ -887,9 +887,8 @@ Power at SS                            mW        Run
 =====================================  ========  ===================================
 One lane, steady window                42.09     L7 sign-off
 One lane, whole ``workload`` run       38.51     L7 sign-off
-Top's own cells, steady window         10.67     Sign-off's power check alone, on
-                                                 T7's layout
-Block at peak, 8 x 42.09 + 10.67       347.4     From the rows above
+Top's own cells, steady window         10.68     T13 sign-off, release run
+Block at peak, 8 x 42.09 + 10.68       347.4     T13 sign-off, release run
 =====================================  ========  ===================================
 
 For IR analysis each macro counts 1.5 mW, 96 mW for the 64 macros, so every
