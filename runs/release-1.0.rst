@@ -16,17 +16,17 @@ from that run (ee8eca0), the clone was brought forward to ee8eca0, which
 changes only records and documents, and the top's whole run and both
 ``--release`` runs were made there on the same build.
 
-=========================================  ====================  ========
-Run                                        Verdict               Minutes
-=========================================  ====================  ========
-Build, both levels to GDS and views        pass                  32
-Lane, whole run (8fa9a85)                  SIGNOFF PASS          18
-Top, whole run (8fa9a85)                   SIGNOFF FAIL, record  41
-Top, whole run again (ee8eca0)             SIGNOFF OPEN          68
-Lane, ``--release`` (8fa9a85)              SIGNOFF PASS          43
-Top, ``--release`` (ee8eca0)               not finished (below)
-Own checks, 11 of them                     all pass              74
-=========================================  ====================  ========
+=========================================  =========================  ========
+Run                                        Verdict                    Minutes
+=========================================  =========================  ========
+Build, both levels to GDS and views        pass                       32
+Lane, whole run (8fa9a85)                  SIGNOFF PASS               18
+Top, whole run (8fa9a85)                   SIGNOFF FAIL, record       41
+Top, whole run again (ee8eca0)             SIGNOFF OPEN               68
+Lane, ``--release`` (8fa9a85)              SIGNOFF PASS               43
+Top, ``--release`` (ee8eca0)               SIGNOFF FAIL, placement    78
+Own checks, 11 of them                     all pass                   74
+=========================================  =========================  ========
 
 Verdict lines
 -------------
@@ -66,11 +66,11 @@ Top, whole run again on ee8eca0, beside the lane's ``--release`` run::
     SIGNOFF OPEN vrf (not signed off): 29 passed; open: placement; not
       applicable: frozen, antenna, rebuilt, faults
 
-The top's ``--release`` run, on ee8eca0 with five threads beside the other
-runs, had passed every check that had reported after 62 minutes (sdc,
-constrained, clocks, exceptions, slack, mutants, power, ir and the rest)
-and was still running the DRC deck when this record was written. It cannot
-end in a pass while the placement row is open.
+Top, ``--release`` on ee8eca0, where nothing may stay open::
+
+    PASS  record       20 of 20 items passed
+    SIGNOFF FAIL vrf (not signed off): 29 passed; failed: placement; not
+      applicable: frozen, antenna, rebuilt, faults
 
 The placement item stopped as before::
 
