@@ -93,7 +93,7 @@ $(HANDOFF)/vrf_lane/vrf_lane.gds: $(LANE)/final.gds
 	$(handoff_link)
 $(HANDOFF)/vrf_lane/vrf_lane.v: $(LANE)/final.v
 	$(handoff_link)
-$(HANDOFF)/vrf_lane/vrf_lane.spef: $(LANE)/extracted.spef
+$(HANDOFF)/vrf_lane/vrf_lane.spef: $(LANE)/final.spef
 	$(handoff_link)
 $(HANDOFF)/vrf_lane/vrf_lane%: $(LANE)/vrf_lane%
 	$(handoff_link)
@@ -142,8 +142,8 @@ $(HANDOFF)/$(1)/$(1)_$(2)_$(3)_$(4).rpt: $(BUILD)/$(1)/handoff/$(2)_$(3).inputs.
 	@grep '^HANDOFF-TIMING' $(BUILD)/$(1)/handoff/$(2)_$(3).log
 endef
 
-HANDOFF_LANE_TIMING = $(LANE)/final.v $(LANE)/extracted.spef $(LANE_SDC)
-HANDOFF_LANE_ENVIRONMENT = NETLIST=$(LANE)/final.v SPEF=$(LANE)/extracted.spef PORT_GROUPS="$(HANDOFF_LANE_GROUPS)"
+HANDOFF_LANE_TIMING = $(LANE)/final.v $(LANE)/final.spef $(LANE_SDC)
+HANDOFF_LANE_ENVIRONMENT = NETLIST=$(LANE)/final.v SPEF=$(LANE)/final.spef PORT_GROUPS="$(HANDOFF_LANE_GROUPS)"
 HANDOFF_TOP_TIMING = $(TOP)/final.v $(TOP)/final.spef $(TOP_SDC) $(LANE)/vrf_lane.lef
 HANDOFF_TOP_ENVIRONMENT = NETLIST=$(TOP)/final.v SPEF=$(TOP)/final.spef LANE_VIEWS=$(LANE) PORT_GROUPS="$(HANDOFF_TOP_GROUPS)"
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call timing_report,vrf_lane,$(mode),setup,SS,$(HANDOFF_LANE_TIMING),$(HANDOFF_LANE_ENVIRONMENT))))
@@ -162,7 +162,7 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call timing_report,vrf,$(mode),hold,FF,
 HANDOFF_FLAT = $(TOP)/handoff/flat
 HANDOFF_FLAT_INPUTS = $(FLAT_TIMING_INPUTS) scripts/flat_timing.tcl flow/common/asap7.tcl flow/common/timing.tcl $(TOP_SDC)
 HANDOFF_FLAT_LAYOUT = TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef LANE_NETLIST=$(LANE)/final.v \
-  LANE_SPEF=$(LANE)/extracted.spef
+  LANE_SPEF=$(LANE)/final.spef
 
 $(TOP)/handoff/flat.inputs.md5: handoff-force $(HANDOFF_FLAT_INPUTS)
 	@mkdir -p $(@D)

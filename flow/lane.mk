@@ -22,7 +22,8 @@ lane-cts: $(LANE)/08_clock_tree.odb
 lane-route: $(LANE)/10_detailed_route.odb
 lane-final: $(LANE)/final.odb
 lane-gds: $(LANE)/final.gds
-lane-abstract: $(LANE)/vrf_lane.lef $(LANE)/vrf_lane_SS.lib $(LANE)/vrf_lane_TT.lib $(LANE)/vrf_lane_FF.lib
+lane-abstract: $(LANE)/vrf_lane.lef $(LANE)/vrf_lane_SS.lib $(LANE)/vrf_lane_TT.lib $(LANE)/vrf_lane_FF.lib \
+  $(LANE)/placement/vrf_lane_SS.lib $(LANE)/placement/vrf_lane_FF.lib
 lane-picture: $(LANE)/lane_placed.png
 lane-routed-picture: doc/images/lane_routed.png
 lane-ir-estimate: $(LANE)/reports/ir_estimate.log
@@ -57,7 +58,7 @@ $(eval $(call lane_stage,09_global_route,$(LANE)/08_clock_tree.odb $(COMMON)/asa
 $(eval $(call lane_stage,10_detailed_route,$(LANE)/09_global_route.odb $(COMMON)/asap7.tcl $(COMMON)/timing.tcl \
   $(LANE_SDC)))
 $(eval $(call lane_step,11_final,flow/lane/11_final.tcl,$(LANE)/10_detailed_route.odb $(COMMON)/asap7.tcl \
-  $(COMMON)/clock.tcl $(COMMON)/netlist.tcl \
+  $(COMMON)/clock.tcl $(COMMON)/netlist.tcl $(COMMON)/parasitics.tcl $(COMMON)/extract.tcl \
   $(COMMON)/timing.tcl $(LANE_SDC),$(LANE)/final.odb))
 
 # GDS from the final DEF and the kit's cell layouts
@@ -76,7 +77,13 @@ $(LANE)/views/lane.sdc: $(LANE)/views/func.sdc
 $(eval $(call lane_step,14_abstract_lef,flow/lane/14_abstract_lef.tcl,$(LANE)/final.odb,$(LANE)/vrf_lane.lef))
 $(foreach corner,SS TT FF,$(eval $(call lane_step,14_abstract_$(corner),flow/lane/14_abstract_lib.tcl,\
   $(LANE)/final.odb $(LANE)/final.spef $(LANE)/views/func.sdc $(LANE)/views/lane.sdc $(COMMON)/asap7.tcl,$(LANE)/vrf_lane_$(corner).lib,\
-  CORNER=$(corner))))
+  CORNER=$(corner) SPEF=$(LANE)/final.spef VIEW=$(LANE)/vrf_lane_$(corner).lib)))
+
+# Views on the router's own extraction, which the top's placement and routing
+# stages read (runs/top-fourth-pass.rst)
+$(foreach corner,SS FF,$(eval $(call lane_step,14_placement_$(corner),flow/lane/14_abstract_lib.tcl,\
+  $(LANE)/final.odb $(LANE)/router.spef $(LANE)/views/func.sdc $(LANE)/views/lane.sdc $(COMMON)/asap7.tcl,\
+  $(LANE)/placement/vrf_lane_$(corner).lib,CORNER=$(corner) SPEF=$(LANE)/router.spef VIEW=$(LANE)/placement/vrf_lane_$(corner).lib)))
 
 $(LANE)/lane_placed.png: $(LANE)/06_detail_place.def flow/lane/picture.tcl
 	QT_QPA_PLATFORM=offscreen BUILD=$(BUILD) $(TIMER) flow/lane/picture.tcl > $(LANE)/reports/picture.log 2>&1
@@ -93,11 +100,5 @@ doc/images/lane_routed.png: $(LANE)/lane_routed.png
 	convert $< -resize 360x -colors 64 PNG8:$@
 
 $(LANE)/06_detail_place.def: $(LANE)/06_detail_place.odb
-$(LANE)/final.def $(LANE)/final.spef $(LANE)/final.v: $(LANE)/final.odb
+$(LANE)/final.def $(LANE)/final.spef $(LANE)/router.spef $(LANE)/final.v $(LANE)/reports/11_final/tree.rpt: $(LANE)/final.odb
 
-# The lane's SPEF as sign-off extracts it, for flat timing and the hand-off.
-# The views keep final.spef from the router's own extractor, which the top's
-# clock balance was built on (runs/top-third-pass.rst).
-$(LANE)/extracted.spef: $(LANE)/final.odb flow/common/extract.tcl flow/common/asap7.tcl
-	DEF=$(LANE)/final.def SPEF=$@ $(TIMER) flow/common/extract.tcl > $(LANE)/reports/extract.log 2>&1 || \
-	  { tail -20 $(LANE)/reports/extract.log; rm -f $@; exit 1; }

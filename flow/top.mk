@@ -13,10 +13,15 @@
 TOP = $(BUILD)/vrf
 TOP_THREADS ?= 12
 TOP_SDC = $(sort $(wildcard constraints/vrf/*.sdc))
-TOP_LANE_SS = $(LANE)/vrf_lane.lef $(LANE)/vrf_lane_SS.lib
+# The placement and routing stages read the lane's views on the router's own
+# extraction, the repair stage, the final stage and the hand-off those on the
+# extraction that sign-off runs (runs/top-fourth-pass.rst).
+TOP_LANE_SS = $(LANE)/vrf_lane.lef $(LANE)/placement/vrf_lane_SS.lib
+TOP_LANE_PLACEMENT = $(LANE)/placement/vrf_lane_SS.lib $(LANE)/placement/vrf_lane_FF.lib
 TOP_LANE_VIEWS = $(LANE)/vrf_lane_SS.lib $(LANE)/vrf_lane_FF.lib
 TOP_TIMED = flow/common/asap7.tcl flow/common/timing.tcl $(TOP_SDC)
 TOP_EXTRACT = flow/common/parasitics.tcl flow/common/extract.tcl
+TOP_BALANCE = flow/common/trunk.tcl flow/top/balance.tcl
 
 .PHONY: top-floorplan top-place top-picture top-cts top-route top-eco top-final top-gds top-routed-picture top-force
 top-floorplan: $(TOP)/02_power.odb
@@ -43,25 +48,26 @@ $(TOP)/$(1).odb: $(TOP)/$(1).inputs.md5
 endef
 
 $(eval $(call top_step,01_floorplan,$(TOP)/synth.v $(TOP_LANE_SS) flow/common/asap7.tcl flow/common/pins.tcl $(TOP_SDC)))
-$(eval $(call top_step,02_power,$(TOP)/01_floorplan.odb $(LANE)/vrf_lane_SS.lib flow/common/asap7.tcl))
+$(eval $(call top_step,02_power,$(TOP)/01_floorplan.odb $(LANE)/placement/vrf_lane_SS.lib flow/common/asap7.tcl))
 $(eval $(call top_step,03_scan_swap,$(TOP)/02_power.odb flow/common/scan.tcl))
-$(eval $(call top_step,04_global_place,$(TOP)/03_scan_swap.odb $(LANE)/vrf_lane_SS.lib flow/common/asap7.tcl $(TOP_SDC)))
+$(eval $(call top_step,04_global_place,$(TOP)/03_scan_swap.odb $(LANE)/placement/vrf_lane_SS.lib flow/common/asap7.tcl $(TOP_SDC)))
 $(eval $(call top_step,05_scan_stitch,$(TOP)/04_global_place.odb flow/common/pins.tcl flow/common/scan.tcl))
-$(eval $(call top_step,06_detail_place,$(TOP)/05_scan_stitch.odb $(LANE)/vrf_lane_SS.lib flow/common/asap7.tcl \
+$(eval $(call top_step,06_detail_place,$(TOP)/05_scan_stitch.odb $(LANE)/placement/vrf_lane_SS.lib flow/common/asap7.tcl \
   flow/common/timing.tcl $(TOP_SDC)))
 
 # The tree reads the routed lane's own mean clock arrival from its final report.
-$(eval $(call top_step,07_clock_tree,$(TOP)/06_detail_place.odb $(TOP_LANE_VIEWS) $(LANE)/reports/11_final/tree.rpt \
+$(eval $(call top_step,07_clock_tree,$(TOP)/06_detail_place.odb $(TOP_LANE_PLACEMENT) $(LANE)/reports/11_final/tree.rpt \
   flow/common/pins.tcl flow/common/clock.tcl flow/common/trunk.tcl flow/top/band.tcl tools/pnr_hooks.tcl $(TOP_TIMED)))
-$(eval $(call top_step,08_global_route,$(TOP)/07_clock_tree.odb $(TOP_LANE_VIEWS) flow/top/band.tcl $(TOP_TIMED)))
-$(eval $(call top_step,09_detailed_route,$(TOP)/08_global_route.odb $(TOP_LANE_VIEWS) $(TOP_TIMED)))
+$(eval $(call top_step,08_global_route,$(TOP)/07_clock_tree.odb $(TOP_LANE_PLACEMENT) flow/top/band.tcl $(TOP_TIMED)))
+$(eval $(call top_step,09_detailed_route,$(TOP)/08_global_route.odb $(TOP_LANE_PLACEMENT) $(TOP_TIMED)))
 $(eval $(call top_step,09_eco,$(TOP)/09_detailed_route.odb $(TOP)/09_detailed_route.def $(TOP_LANE_VIEWS) $(LANE)/vrf_lane.lef \
-  flow/top/band.tcl $(TOP_EXTRACT) $(TOP_TIMED)))
+  $(LANE)/reports/11_final/tree.rpt flow/top/band.tcl $(TOP_BALANCE) $(TOP_EXTRACT) $(TOP_TIMED)))
 
 $(TOP)/09_detailed_route.def: $(TOP)/09_detailed_route.odb
 
 # The final stage writes final.odb, not 10_final.odb.
 $(TOP)/10_final.inputs.md5: top-force $(TOP)/09_eco.odb $(TOP_LANE_VIEWS) $(LANE)/vrf_lane.lef $(TOP_EXTRACT) flow/common/netlist.tcl \
+  $(LANE)/reports/11_final/tree.rpt $(TOP_BALANCE) \
   flow/common/clock.tcl $(TOP_TIMED)
 	@mkdir -p $(@D)
 	@{ $(PNR_VERSION); md5sum flow/top/10_final.tcl $(filter-out top-force,$^); } > $@.new
@@ -93,15 +99,15 @@ $(TOP)/top_placed.png: $(TOP)/06_detail_place.def $(LANE)/vrf_lane.lef flow/top/
 # Flat timing of the block, lanes as their routed netlists and parasitics under the top. It must first
 # refuse a top whose lane 7 clock is late.
 FLAT_TIMING = $(BUILD)/checks/flat_timing
-FLAT_TIMING_INPUTS = $(TOP)/final.v $(TOP)/final.spef $(LANE)/final.v $(LANE)/extracted.spef
+FLAT_TIMING_INPUTS = $(TOP)/final.v $(TOP)/final.spef $(LANE)/final.v $(LANE)/final.spef
 
 .PHONY: flat-timing
 flat-timing: override THREADS = $(TOP_THREADS)
-flat-timing: $(TOP)/final.odb $(LANE)/extracted.spef
+flat-timing: $(TOP)/final.odb $(LANE)/final.spef
 	@mkdir -p $(FLAT_TIMING)
 	@bash tests/cases/flat_timing_late_lane.sh $(FLAT_TIMING_INPUTS) $(FLAT_TIMING)/late_lane $(PNR)
 	@status=0; TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef LANE_NETLIST=$(LANE)/final.v \
-	  LANE_SPEF=$(LANE)/extracted.spef REPORTS=$(FLAT_TIMING)/design $(PNR) scripts/flat_timing.tcl \
+	  LANE_SPEF=$(LANE)/final.spef REPORTS=$(FLAT_TIMING)/design $(PNR) scripts/flat_timing.tcl \
 	  > $(FLAT_TIMING)/flat_timing.log 2>&1 || status=$$?; \
 	grep '^FLAT-TIMING' $(FLAT_TIMING)/flat_timing.log; \
 	if [ $$status -ne 0 ]; then grep -E '^(Error|\[ERROR)' $(FLAT_TIMING)/flat_timing.log | head -5; exit 1; fi

@@ -4,6 +4,7 @@ source flow/common/asap7.tcl
 source flow/common/timing.tcl
 source flow/common/clock.tcl
 source flow/common/netlist.tcl
+source flow/common/parasitics.tcl
 
 set build $::env(BUILD)/vrf_lane
 set reports $build/reports/11_final
@@ -39,8 +40,14 @@ foreach mode $modes {
     lappend scenes ${mode}_$corner
   }
 }
+# The lane's SPEF, and with it its timing views and the hand-off, comes from
+# the open extractor that sign-off runs. The router's own extractor had read
+# the lane's writeback hold 3.1 to 3.5 ps more generously (release 1.0, L7).
+# Its SPEF is still written, for the views that the top's placement and
+# routing read (runs/top-fourth-pass.rst).
 extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
-write_spef $build/final.spef
+write_spef $build/router.spef
+extract_routed $build/final.def $build/final.spef
 read_spef $build/final.spef
 report_scenes $scenes $reports
 report_clock_tree clk {func_slow func_fast} $reports/tree.rpt

@@ -4,6 +4,7 @@ source flow/common/asap7.tcl
 
 set build $::env(BUILD)/vrf_lane
 set corner $::env(CORNER)
+file mkdir [file dirname $::env(VIEW)]
 
 read_db $build/final.odb
 read_asap7_liberty $corner
@@ -12,6 +13,6 @@ read_asap7_liberty $corner
 # driver is not counted into every arc of the view.
 set ::clock_tree_built 1
 read_sdc $build/views/func.sdc
-read_spef $build/final.spef
+read_spef $::env(SPEF)
 
-write_timing_model -library_name vrf_lane_$corner -cell_name vrf_lane $build/vrf_lane_$corner.lib
+write_timing_model -library_name vrf_lane_$corner -cell_name vrf_lane $::env(VIEW)

@@ -11,7 +11,7 @@ file mkdir $reports
 read_asap7_lef
 read_lef $lane_views/vrf_lane.lef
 read_asap7_liberty SS
-read_liberty $lane_views/vrf_lane_SS.lib
+read_liberty $lane_views/placement/vrf_lane_SS.lib
 read_verilog $build/synth.v
 link_design vrf
 

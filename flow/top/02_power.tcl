@@ -9,7 +9,7 @@ file mkdir $reports
 
 read_db $build/01_floorplan.odb
 read_asap7_liberty SS
-read_liberty $lane_views/vrf_lane_SS.lib
+read_liberty $lane_views/placement/vrf_lane_SS.lib
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

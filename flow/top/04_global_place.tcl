@@ -9,7 +9,7 @@ file mkdir $reports
 
 read_db $build/03_scan_swap.odb
 read_asap7_liberty SS
-read_liberty $lane_views/vrf_lane_SS.lib
+read_liberty $lane_views/placement/vrf_lane_SS.lib
 read_sdc constraints/vrf/func.sdc
 set_asap7_rc
 

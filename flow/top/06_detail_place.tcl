@@ -11,8 +11,8 @@ file mkdir $reports
 
 read_db $build/05_scan_stitch.odb
 set libraries [read_asap7_liberty SS]
-read_liberty $lane_views/vrf_lane_SS.lib
-lappend libraries $lane_views/vrf_lane_SS.lib
+read_liberty $lane_views/placement/vrf_lane_SS.lib
+lappend libraries $lane_views/placement/vrf_lane_SS.lib
 set modes {func shift capture}
 read_modes constraints/vrf $modes $libraries
 set_asap7_rc

@@ -11,11 +11,11 @@ file mkdir $reports
 
 read_db $build/07_clock_tree.odb
 set slow [read_asap7_liberty SS]
-read_liberty $lane_views/vrf_lane_SS.lib
-lappend slow $lane_views/vrf_lane_SS.lib
+read_liberty $lane_views/placement/vrf_lane_SS.lib
+lappend slow $lane_views/placement/vrf_lane_SS.lib
 set fast [read_asap7_liberty FF]
-read_liberty $lane_views/vrf_lane_FF.lib
-lappend fast $lane_views/vrf_lane_FF.lib
+read_liberty $lane_views/placement/vrf_lane_FF.lib
+lappend fast $lane_views/placement/vrf_lane_FF.lib
 set corners [dict create slow $slow fast $fast]
 set modes {func shift capture}
 set ::clock_tree_built 1

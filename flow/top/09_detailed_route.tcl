@@ -10,11 +10,11 @@ file mkdir $reports
 
 read_db $build/08_global_route.odb
 set slow [read_asap7_liberty SS]
-read_liberty $lane_views/vrf_lane_SS.lib
-lappend slow $lane_views/vrf_lane_SS.lib
+read_liberty $lane_views/placement/vrf_lane_SS.lib
+lappend slow $lane_views/placement/vrf_lane_SS.lib
 set fast [read_asap7_liberty FF]
-read_liberty $lane_views/vrf_lane_FF.lib
-lappend fast $lane_views/vrf_lane_FF.lib
+read_liberty $lane_views/placement/vrf_lane_FF.lib
+lappend fast $lane_views/placement/vrf_lane_FF.lib
 set ::clock_tree_built 1
 read_mode_corners constraints/vrf {func shift capture} [dict create slow $slow fast $fast]
 set_asap7_rc

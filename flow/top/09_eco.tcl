@@ -1,13 +1,18 @@
-# vrf hold repair of the scan inputs on the routed and extracted top
+# vrf clock balance and hold repair of the scan and writeback inputs on the
+# routed and extracted top
 
 source flow/common/asap7.tcl
 source flow/common/timing.tcl
 source flow/top/band.tcl
 source flow/common/parasitics.tcl
+source flow/common/trunk.tcl
+source flow/top/balance.tcl
 
 set build $::env(BUILD)/vrf
 set lane_views $::env(BUILD)/vrf_lane
 set reports $build/reports/09_eco
+set lane_tree_report $lane_views/reports/11_final/tree.rpt
+set balance_scenes {func_slow func_fast capture_slow capture_fast}
 file mkdir $reports
 
 read_db $build/09_detailed_route.odb
@@ -37,6 +42,26 @@ reread_modes constraints/vrf $modes
 report_scenes $scenes $reports
 file rename -force $reports/summary.rpt $reports/summary_before.rpt
 
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Balance on the routed wires
+#
+# The top's registers move to the lanes' mean: buffers go in front of the
+# top's feed until the top lies before the lanes by less than one buffer at
+# SS. The port budgets count from the top's registers, so the constraints are
+# read again after it.
+report_balance $reports/balance_routed.rpt $lane_tree_report $balance_scenes
+set pads [pad_top_feed $lane_tree_report $reports/balance_pads.rpt]
+puts "balance: [llength $pads] buffers added in front of the top's feed"
+reread_modes constraints/vrf $modes
+
 # Scan and writeback inputs
 #
 # Each scan_in pin runs the length of the strip to a lane of every pair, and
@@ -55,15 +80,6 @@ foreach mode {func capture} {
   set_input_delay {*}[at_mean_arrival clk] -min -$in_hand [get_ports wb_*]
 }
 set_mode func
-
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
 
 global_route -start_incremental
 repair_timing -hold -hold_margin 2
@@ -175,6 +191,7 @@ extract_routed $reports/repaired.def $reports/repaired.spef $lane_views/vrf_lane
 read_spef $reports/repaired.spef
 reread_modes constraints/vrf $modes
 report_scenes $scenes $reports
+report_balance $reports/balance.rpt $lane_tree_report $balance_scenes
 report_cell_shares $reports/cells.rpt
 
 # checkpoint

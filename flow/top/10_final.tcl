@@ -5,6 +5,8 @@ source flow/common/timing.tcl
 source flow/common/clock.tcl
 source flow/common/netlist.tcl
 source flow/common/parasitics.tcl
+source flow/common/trunk.tcl
+source flow/top/balance.tcl
 
 set build $::env(BUILD)/vrf
 set lane_views $::env(BUILD)/vrf_lane
@@ -52,5 +54,6 @@ read_spef $build/final.spef
 reread_modes constraints/vrf $modes
 report_scenes $scenes $reports
 report_clock_tree clk {func_slow func_fast} $reports/tree.rpt
+report_balance $reports/balance.rpt $lane_views/reports/11_final/tree.rpt {func_slow func_fast capture_slow capture_fast}
 report_cell_shares $reports/cells.rpt
 report_design_area > $reports/area.rpt
