@@ -6,3 +6,11 @@ LANE_EQ_NETLIST ?= $(shell ls -t $(BUILD)/vrf_lane/synth.v $(BUILD)/vrf_lane/[0-
 .PHONY: lane-eq
 lane-eq:
 	tools/eq/run.sh vrf_lane "$(LANE_EQ_NETLIST)" $(BUILD)/vrf_lane $(BUILD)/vrf_lane/eq
+
+# The top, from its synthesized or routed netlist. Its lane macros are black boxes.
+TOP_EQ_NETLIST ?= $(shell ls -t $(BUILD)/vrf/synth.v $(BUILD)/vrf/final.v 2>/dev/null | head -1)
+TOP_EQ_DIR ?= $(BUILD)/vrf/eq
+
+.PHONY: top-eq
+top-eq:
+	tools/eq/run.sh vrf "$(TOP_EQ_NETLIST)" $(BUILD)/vrf $(TOP_EQ_DIR)

@@ -40,7 +40,9 @@ if grep -q 'SDF[HL]x[0-9]' "$netlist"; then
 fi
 
 # Reference
+# The top reads the lane as a black box, as synthesis does, so the lane instances are compared at their pins.
 options=()
+if [ "$level" = vrf ]; then options+=(--blackbox vrf_lane); fi
 for lib in "${libs[@]}"; do options+=(--lib "$lib"); done
 for port in "${scan_outputs[@]}"; do options+=(--remove-port "$port"); done
 gatesyn ref --top "$level" --threads 4 -I rtl/common "${params[@]}" "${options[@]}" \
@@ -68,7 +70,7 @@ cp -r "$synth_dir/synth_stages" "$run/in/stages"
 {
     cat "$tools/$level.yaml"
     printf 'liberty_files: [%s]\n' "$(printf '%s, ' "${libs[@]}" | sed 's/, $//')"
-    if [ ${#scan_outputs[@]} -gt 0 ]; then
+    if [ ${#scan_outputs[@]} -gt 0 ] && ! grep -q '^constants:' "$tools/$level.yaml"; then
         echo "constants: {scan_en: 0}"
     fi
 } > "$run/job.yaml"
