@@ -61,7 +61,7 @@ $(eval $(call top_step,07_clock_tree,$(TOP)/06_detail_place.odb $(TOP_LANE_PLACE
 $(eval $(call top_step,08_global_route,$(TOP)/07_clock_tree.odb $(TOP_LANE_PLACEMENT) flow/top/band.tcl $(TOP_TIMED)))
 $(eval $(call top_step,09_detailed_route,$(TOP)/08_global_route.odb $(TOP_LANE_PLACEMENT) $(TOP_TIMED)))
 $(eval $(call top_step,09_eco,$(TOP)/09_detailed_route.odb $(TOP)/09_detailed_route.def $(TOP_LANE_VIEWS) $(LANE)/vrf_lane.lef \
-  $(LANE)/reports/11_final/tree.rpt flow/top/band.tcl $(TOP_BALANCE) $(TOP_EXTRACT) $(TOP_TIMED)))
+  $(LANE)/reports/11_final/tree.rpt flow/top/band.tcl flow/common/pins.tcl $(TOP_BALANCE) $(TOP_EXTRACT) $(TOP_TIMED)))
 
 $(TOP)/09_detailed_route.def: $(TOP)/09_detailed_route.odb
 

@@ -5,6 +5,7 @@ source flow/common/asap7.tcl
 source flow/common/timing.tcl
 source flow/top/band.tcl
 source flow/common/parasitics.tcl
+source flow/common/pins.tcl
 source flow/common/trunk.tcl
 source flow/top/balance.tcl
 
@@ -153,6 +154,39 @@ dict for {name entry} $short {
   incr padded
 }
 puts "eco: $padded lane inputs padded with $pad_cells buffers"
+
+# Faster port buffers on late writeback pins
+#
+# With the top's registers at the lanes' mean, a writeback bit that runs to
+# a lane's status registers has little setup left (wb_tag bit 19, +2.7 ps in
+# flat timing on T13), and the band's BUFx2 takes 27 ps of it. Where such a
+# pin keeps ample hold at FF without the 15 ps in hand, its port buffer
+# becomes the SLVT cell of the same size, which needs no new wire.
+set fast_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set swapped 0
+foreach bterm [$block getBTerms] {
+  if {![string match wb_* [$bterm getName]] || [set buffer [port_buffer $bterm]] eq ""} {
+    continue
+  }
+  if {[[$buffer getMaster] getName] ne "BUFx2_ASAP7_75t_R"} {
+    continue
+  }
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set setup [expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}]
+    set hold [expr {min([get_property $pin slack_min_rise], [get_property $pin slack_min_fall]) + $in_hand}]
+    if {$setup < 25.0 && $hold > 20.0} {
+      $buffer setDoNotTouch 0
+      $buffer swapMaster $fast_buffer
+      $buffer setDoNotTouch 1
+      incr swapped
+    }
+  }
+}
+puts "eco: $swapped writeback port buffers made SLVT"
 puts "eco: [keep_hold_buffers_in_band] hold buffers moved to the north band"
 detailed_placement
 
