@@ -20,7 +20,7 @@ set placed_classes {logic tie scan_enable port_buffer clock_tree hold repair rem
 set other_classes {tap fill macro lane}
 
 # Name patterns of the cells that the flow inserts
-set clock_names {^clkbuf_ ^(clk_(root|trunk|centre|half|lanes|top_feed|top_pad|lane_pad|free_flops|free_pad)|scan_clk_(root|stop))[0-9]*(_repeater[0-9]*)?$ _clock[0-9]+$}
+set clock_names {^clkbuf_ ^(clk_(root|trunk|centre|half|lanes|top_feed|top_pad|top_routed_pad|lane_pad|free_flops|free_pad)|scan_clk_(root|stop))[0-9]*(_repeater[0-9]*)?$ _clock[0-9]+$}
 
 proc class_of {name master_name type} {
   global clock_names
