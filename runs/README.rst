@@ -220,6 +220,66 @@ the paths or report lines, the diagnosis and the fix.
      - 0
      - 4,326 um2 (33,448 cells)
      - ``top-third-pass``
+   * - L8
+     - lane, 4459db0 with a -20 ps writeback hold budget (not kept)
+     - routed, views, repair of T14
+     - +46.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 2,595 hold buffers
+     - ``top-fourth-pass``
+   * - T14
+     - top, 4459db0, lanes of L8, balance step on the routed top
+     - routed, repair stage, flat timing
+     - +7.8 (flat +5.6)
+     - 0
+     - +1.1 (flat +8.5)
+     - not kept
+     - 0
+     - not kept
+     - ``top-fourth-pass``
+   * - T15
+     - top, 4459db0, rebuilt on the L7 lanes' views from the open extractor, balance step
+     - routed, repair stage, flat timing
+     - +0.9 (flat -0.6)
+     - 0
+     - +7.7 (flat +7.7)
+     - not kept
+     - 0
+     - not kept
+     - ``top-fourth-pass``
+   * - T13b
+     - top, T13's layout stages, balance step and the open extractor's lane views
+     - routed, repair stage, flat timing
+     - +4.4 (flat -0.1)
+     - 0
+     - +13.3 (flat +8.0)
+     - not kept
+     - 0
+     - not kept
+     - ``top-fourth-pass``
+   * - L9
+     - lane, 9947c95, clean checkout, L7's layout with SPEF and views from the open extractor
+     - routed, GDS, views, whole sign-off: SIGNOFF PASS
+     - +24.5
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 5,051 um2
+     - ``release-1.1``
+   * - T16
+     - top, 9947c95, clean checkout, as T13b with SLVT port buffers on late writeback pins
+     - routed, repair stage, GDS, whole sign-off: SIGNOFF OPEN (placement)
+     - +12.5 (flat +10.1)
+     - 0
+     - +13.3 (flat +8.0)
+     - 1 track
+     - 0
+     - 4,337 um2 (33,588 cells)
+     - ``top-fourth-pass``, ``release-1.1``
 
 The figures of L1 to L4 come from the stage reports of ``make lane-place``,
 ``make lane-cts`` and ``make lane-final``, and from the sign-off runs that
@@ -235,5 +295,9 @@ for the release) built them again with equal figures. T8 to T13 come from
 ``make top-final`` in one build folder, their setup and hold from the
 repair stage's final report on the open extractor's SPEF, which matches
 sign-off's, and the flat figures from ``make flat-timing``. The cell area
-and overflow of T8 to T12 were not kept.
+and overflow of T8 to T12 were not kept. L8, T14, T15 and T13b come from
+``make top-final`` and ``make flat-timing`` in one build folder, on the
+same reports. L9 and T16 come from ``make signoff`` on a clean checkout, and
+their setup and hold are sign-off's; T16 was first built the same way in the
+working build, with equal final DEFs.
 ``signoff.csv`` holds the recorded figures of the sign-off runs.

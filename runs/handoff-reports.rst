@@ -1,5 +1,35 @@
-Hand-off reports on L7 and T7
-=============================
+Hand-off reports
+================
+
+At release 1.1
+--------------
+
+The release run (``make signoff`` on a clean checkout of 9947c95, record
+``release-1.1``) built every hand-off view and report of both levels from
+the layouts L9 and T16, in ``build/handoff/``. Each report is headed with the
+md5 of the netlist and SPEF it timed and the commit. The lane's SPEF is now
+the open extractor's, like the top's, and so are the lane's Liberty views.
+
+=====  ================  ================================
+Level  File              md5
+=====  ================  ================================
+lane   ``final.def``     b648f988fe458104cebe58f50962a5df
+lane   ``final.v``       1a0bf612b37f7bdac00f988650569075
+lane   ``final.spef``    e922208beb40a49e830378c882d600ae
+top    ``final.def``     f4cbba6e2f87a75c149699f7dea7b2e4
+top    ``final.v``       c9b42b55be4492a913acd25fdefb1a70
+top    ``final.spef``    729dec7ada16dc54340c60b2f191ba2d
+=====  ================  ================================
+
+The worst slack of the timing reports equals sign-off's in every mode: the
+lane +24.5 ps of setup and +8.0 ps of hold, the top +16.0, +214.9 and
++12.5 ps of setup in func, shift and capture and +13.3 ps of hold in each.
+The port groups of the top's hold reports give the writeback inputs +23.4 ps
+in func and +20.9 ps in capture (``wb_tag[54]`` into ``u_lane2/wb_tag[12]``).
+The flat report is that of ``make flat-timing`` on T16 with the L9 lanes.
+
+At release 1.0 (L7 and T7)
+--------------------------
 
 The hand-off now carries, beside the views, a timing report per level, mode
 and check, the flat timing of the block, an IR report per level in func and
@@ -39,7 +69,7 @@ of every build file that the sign-off run lists among its inputs, so we ran no
 the figures of the release run's ``make shift-ir``.
 
 Two faults in the first timing session
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first version timed SS and FF as two scenes of one session. The top's
 shift report then read -38.5 ps of hold at FF from ``scan_in[3]`` into
@@ -70,7 +100,7 @@ Lane, func, hold at FF                      +7.2            +8.9            +8.9
 ==========================================  ==============  ==============  ===============  =========
 
 Reports against sign-off
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The reports read the handed-off SPEF, which for L7 and T7 is the router's
 own extraction, and sign-off extracts afresh. The top's setup reads up to
@@ -91,7 +121,7 @@ top    capture  +24.4               +31.2               +13.3               +6.4
 =====  =======  ==================  ==================  ==================  ==================
 
 Excerpts
---------
+~~~~~~~~
 
 ``vrf/vrf_func_setup_SS.rpt``::
 
@@ -144,7 +174,7 @@ lane's sign-off result with another hash for its DEF, and a shift log without
 slot 3 on VSS.
 
 Run times
----------
+~~~~~~~~~
 
 =============================================================  ==============
 Step                                                           Wall time
@@ -157,7 +187,7 @@ IR reports with both bad inputs                                4.4 s
 =============================================================  ==============
 
 Not done or not checked
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``make signoff`` did not run as a whole with the new ``handoff-ir`` step.
   That step alone passed through ``scripts/signoff.sh`` (``STEPS=handoff-ir``,

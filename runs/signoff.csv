@@ -4,19 +4,19 @@ vrf,bench_pair_cycles,16
 vrf,bench_power_from_ns,403.368
 vrf,bench_power_to_ns,1007.83
 vrf,bench_realloc_cycles,4
-vrf,cell_area_um2,4326.27
+vrf,cell_area_um2,4337.14
 vrf,core_area_um2,163604
 vrf,die_area_um2,164434
 vrf,excepted_endpoints,14722
 vrf,exceptions,10
-vrf,hold_slack_ns,0.006407
+vrf,hold_slack_ns,0.013276
 vrf,max_delays_ns,1.176
 vrf,period_ns,1.176
-vrf,power_mw,347.414
-vrf,setup_slack_ns,0.031199
+vrf,power_mw,347.42
+vrf,setup_slack_ns,0.012512
 vrf,synth_cells,20981
 vrf,timed_endpoints,44986
-vrf,wire_length_um,386396
+vrf,wire_length_um,386481
 vrf_lane,bench_miss_pipe_gap,300
 vrf_lane,bench_pair_cycles,16
 vrf_lane,bench_power_from_ns,403.368
