@@ -15,12 +15,14 @@ that passed, or "open" with what failed or has not run. Every state below
 reads from the current runs. "L7 sign-off" is the lane's whole sign-off run
 on the L7 layout, which ended in SIGNOFF PASS. "Top bench" is the top's
 sign-off bench and gate-level runs at b466a35, which passed all twelve bench
-runs on the RTL and on the netlists. The top's layout is run T13, and the
-own checks ran on T13 with the L7 lanes, or on T7 where T13 keeps its
-layout and a check has not run again. The release run, ``make signoff`` on a
-clean checkout of 8fa9a85, runs them all again on L7 and T13, and its
-verdicts are given in the run record of release 1.0. The protocol models
-(``make model``) run outside it.
+runs on the RTL and on the netlists. The current layouts are run L9 for the
+lane, whose layout is L7's, and run T16 for the top, which keeps T13's
+placement and routing. The clock and timing states read from T16 with the
+L9 lanes. The other own checks ran on T13 with the L7 lanes, or on T7 where
+T13 keeps its layout and a check has not run again. The release run of 1.1,
+``make signoff`` on a clean checkout of 9947c95, runs them all again on L9
+and T16, and its verdicts are given in the run record ``release-1.1``. The
+protocol models (``make model``) run outside it.
 
 First review
 ------------
@@ -101,9 +103,9 @@ First review
        ``slack`` check in capture mode
      - Passes. ``make scan-sim-top`` on T7 with the L7 lanes loads every
        chain of the block, gives each controller's two ``clk`` pulses in
-       capture and checks the unload. Sign-off's ``slack`` check passed in
-       capture mode at SS, TT and FF on T13 in the release run, with
-       +31.2 ps of setup at SS and +6.4 ps of hold at FF in capture.
+       capture and checks the unload. Sign-off's ``slack`` check in capture
+       mode on T16 in the release run of 1.1 reads +12.5 ps of setup at SS
+       and +13.3 ps of hold at FF.
        The bench run ``both_resets,capture`` passes in the L7 sign-off and
        the top bench.
        ``scan_phase_top`` rested high after a whole round until its gate was
@@ -137,9 +139,9 @@ First review
      - Shift simulation of the block (one strobe per slot), and the
        ``slack`` check in shift mode at SS and FF
      - Passes. ``make scan-sim-top`` on T7 with the L7 lanes unloads every
-       pair through ``scan_out``. The ``slack`` check passed in shift mode
-       at SS, TT and FF on T13 in the release run, with +214.9 ps of setup
-       and +13.3 ps of hold in shift.
+       pair through ``scan_out``. The ``slack`` check in shift mode on T16
+       in the release run of 1.1 reads +214.9 ps of setup at SS and
+       +13.3 ps of hold at FF.
    * - 1.10
      - About 5,900 ``opnd_`` and ``wb_`` ports sat over lanes that block M1
        to M6, with no room for their port buffers.
@@ -162,14 +164,21 @@ First review
        balanced to the lanes' mean, and lanes close hold against -50 ps of
        input delay.
      - Flat timing script and hold-buffer share
-     - Passes. ``make flat-timing`` on T13 with the L7 lanes, both SPEFs
+     - Passes. ``make flat-timing`` on T16 with the L9 lanes, both SPEFs
        from the open extractor, gives 557.3 ps of insertion in func and
-       587.4 ps in capture at SS, a skew of 90.9 ps at most, setup +2.7 ps
-       at SS and hold +8.0 ps at FF. The lane pins came out up to 33 ps
-       over their 290 ps budget, which the lane's spare absorbs. On the
+       587.4 ps in capture at SS, a skew of 72.4 ps at most, setup
+       +10.1 ps at SS and hold +8.0 ps at FF. The lane pins came out up to
+       33 ps over their 290 ps budget, which the lane's spare absorbs. The
+       clock tree stage balances on placement estimates and left T13's
+       lanes 40.6 ps after the top at SS once routed, so the repair stage
+       now balances the top's registers again on the routed top. In T16's
+       final stage the lanes sit 10.5 ps after the top at SS and 22.2 ps
+       at FF, 2.2 ps over the 20 ps that the lanes' budgets allow, and the
+       writeback inputs keep at least +20.9 ps of hold at FF (hand-off
+       hold reports). On the
        router's own SPEFs the check had read T7 at 567.2 ps and 80.7 ps.
-       ``make vt-check`` gives 5.50% hold buffers over the block (L7 and
-       T13).
+       ``make vt-check`` gives 5.52% hold buffers over the block (L9 and
+       T16).
    * - 1.12
      - The IR split gave the lane more drop than it uses and the top less.
        The checkerboard gives each rail half the bump density of a case that
@@ -179,7 +188,7 @@ First review
        sources, and the M8 and M9 straps are sized from a grid-only run.
      - The ``ir`` check at each level, and the shift-period IR script
      - Passes. The top reads 1.73% on VDD and 1.71% on VSS at the block's
-       347.4 mW (T13 sign-off in the release run). The lane passes with 0.259% on VDD and 0.266% on VSS at
+       347.4 mW (T13 sign-off in the release run of 1.0). The lane passes with 0.259% on VDD and 0.266% on VSS at
        its 42.09 mW (L7 sign-off), and ``make shift-ir`` gives 0.846% for
        both levels in the worst shift slot (lanes 6 and 7, L7 and T7). All
        are estimates. At the 38.51 mW of a lane's whole run the top had

@@ -14,14 +14,14 @@ Ports by edge
 -------------
 
 Budgets are at SS with OCV, counted from the mean clock arrival at the
-block's registers, with every input driven by ``BUFx2_ASAP7_75t_R`` and every
+top's registers, with every input driven by ``BUFx2_ASAP7_75t_R`` and every
 output loading 10 fF. Every port but ``clk`` has a buffer inside the block.
 The table gives the budgets of func and capture mode. In shift mode the scan
 pins have 1,000 ps each way, counted from the mean arrival of ``scan_clk`` at
 its registers, and the functional ports, which the tester neither drives nor
 reads while shifting, take the same 1,000 ps. These are the block's
-constraints, which sign-off checked in all three modes on T7 and the final
-report of T13 times in all three.
+constraints, which sign-off checked in all three modes on T16 in the release
+run of 1.1.
 
 =======================  ===========================  =====  ===================================
 Edge                     Ports                        Dir    Budget
@@ -71,26 +71,31 @@ Clocks
 ``clk`` is the core clock, 850 MHz (1.176 ns), entering at the southwest
 corner on M6. Insertion from the ``clk`` pin to every register and SRAM clock
 pin must stay within 595 ps, and skew across them within 100 ps. Flat timing
-of the routed top with its routed lanes (``make flat-timing`` on T13 with the
-L7 lanes, both SPEFs from the open extractor that sign-off runs) measures
+of the routed top with its routed lanes (``make flat-timing`` on T16 with the
+L9 lanes, both SPEFs from the open extractor that sign-off runs) measures
 them over all 59,207 clock sinks:
 
 =======  ======  =========  =========  =======
 Mode     Corner  Earliest   Latest     Skew
 =======  ======  =========  =========  =======
-func     SS      421.7 ps   557.3 ps   66.0 ps
-func     FF      275.8 ps   393.5 ps   72.7 ps
-capture  SS      441.5 ps   587.4 ps   74.1 ps
-capture  FF      275.8 ps   412.3 ps   90.9 ps
+func     SS      444.1 ps   557.3 ps   41.0 ps
+func     FF      293.2 ps   393.5 ps   54.2 ps
+capture  SS      469.4 ps   587.4 ps   44.3 ps
+capture  FF      293.2 ps   412.3 ps   72.4 ps
 =======  ======  =========  =========  =======
 
 The latest arrival is the insertion that the 595 ps limit applies to, and
 skew is the spread of the arrivals taken midway between early and late.
-Port budgets count from the mean arrival of ``clk`` at the block's
-registers, which sign-off puts at 464.7 ps in func and 494.0 ps in capture
-at SS, and at 316.0 ps and 333.8 ps at FF (T7). The final report of T13 puts
-it at 464.3 ps and 315.9 ps in func. The chip times its side of each port
-against its own register clocks and that arrival. The figures rest on the
+Port budgets count from the mean arrival of ``clk`` at the top's registers,
+which sign-off puts at 494.6 ps in func and 523.9 ps in capture at SS, and
+at 334.5 ps and 352.3 ps at FF (T16 in the release run of 1.1). Inside the
+block the lanes' clock pins see the clock 293.2 to 300.0 ps early and 338.0
+to 345.5 ps late at SS in func (T16 final stage), and each lane's registers
+a mean of 185.4 ps after its pin (L9). The lanes' registers see
+the clock 10.5 ps later at SS and 22.2 ps later at FF in func, because the
+repair stage balances the top's registers to just under one buffer before
+the lanes' mean at SS. The chip times its side of each port against its own
+register clocks and that arrival. The figures rest on the
 macro's typical-only timing view and are estimates. The router's own SPEFs
 read the trunk faster and had given T7 an insertion of 567.2 ps and a skew
 of 80.7 ps at most, so only figures on the open extractor's SPEF apply.
@@ -287,8 +292,11 @@ File                          Content
 
 The top's timing reports time each lane by its Liberty view, so paths inside
 a lane appear only in the flat report. Sign-off extracts its own parasitics.
-For T13 and the L7 lanes the handed-off SPEFs come from the same open
-extractor, which reproduced sign-off's slack on T7 to 0.01 ps. T7's reports
+For T16 and the L9 lanes the handed-off SPEFs, and the lane's Liberty views
+that the top's reports read, come from the same open extractor, which
+reproduced sign-off's slack on T7 to 0.01 ps. The router's own extraction of
+the lane is still written, but only the top's placement and routing stages
+read views made from it. T7's reports
 read the router's own SPEF, and there the worst functional hold at FF on
 the writeback inputs read +17.4 ps in ``vrf_func_hold_FF.rpt`` against
 +8.9 ps in sign-off.
@@ -306,9 +314,9 @@ Sign-off's other placement items, placed, inside and taps, judge the top and
 pass. The router's own placement check (``make placement-check``) stands in
 for the legality item. It is clean on both final DEFs, 214,338 cells of the
 lane (L7) and 1,021,684 of the top with fill (T13), and refuses a top with
-one cell half a site off. The release run, ``make signoff`` on a clean
-checkout of 8fa9a85, builds L7 and T13 again, and its verdicts are given in
-the run record of release 1.0. The open items and weak points, each with its
+one cell half a site off. The release run of 1.1, ``make signoff`` on a
+clean checkout of 9947c95, builds L9 and T16, and its verdicts are given in
+the run record ``release-1.1``. The open items and weak points, each with its
 figure:
 
 * Placement legality of the top has no verdict from sign-off, as above.
@@ -319,16 +327,18 @@ figure:
   open). Their stuck-at faults are.
 * The budgets of ``fu_credit`` and ``axi_phase`` (590 ps each, the dispatch
   budget) are in the block's constraints but not among its locked targets.
-* Margins are thin in three places. Hold at FF on the writeback inputs into
-  the lanes is +6.4 ps in capture (T13 sign-off in the release run). Flat
-  setup is +2.7 ps in capture at SS on ``wb_tag`` bit 19 of a lane into its
-  status registers, a path limited inside the lane, where three hold
-  buffers (82 ps) sit on a segment shared with short paths. Flat insertion
-  is 587.4 ps in capture at SS against 595 ps. The first two share a cause:
-  routed, the lanes' registers sit 40.6 ps after the top's at SS, against
-  the 15 to 20 ps of the specification's budgets, because the clock tree is
-  balanced on placement estimates. The flat figures are from ``make
-  flat-timing`` on T13 with the L7 lanes.
+* The clock has little room left. Flat insertion is 587.4 ps in capture at
+  SS against 595 ps (``make flat-timing`` on T16 with the L9 lanes), and it
+  rests on T13's placement and routing, which T16 keeps. The trunk nets
+  carry a double-width rule, but the router draws the trunk at the default
+  width, and every rebuild of the top since T13 routed it 6 to 14 ps slower,
+  over the limit. At FF the lanes' registers sit 22.2 ps after the top's
+  (T16 final stage), 2.2 ps over the 20 ps that the lanes' port budgets
+  allow. The writeback hold and flat setup are no longer thin. Since the
+  repair stage balances the top's registers on the routed top, hold at FF on
+  the writeback inputs into the lanes is +23.4 ps in func and +20.9 ps in
+  capture (T16 hand-off hold reports, where T13 had +8.9 ps and +6.4 ps in sign-off),
+  and flat setup is +13.7 ps in func and +10.1 ps in capture at SS.
 * A long load miss stops both arithmetic pipes for its whole length (second
   review case 5, open). The ``load_miss`` run measures a gap of 300 cycles in
   the pipes for a miss of 300 cycles (``miss_pipe_gap``).

@@ -9,6 +9,8 @@ sit beside the vector functional units. It is built in ASAP7 for 850 MHz
 (1.176 ns) at SS, 0.63 V and 100 C, from 64 SRAM macros and, by the first
 estimate, about 216,000 placed cells. As laid out in runs L7 (lane) and T13
 (top) it holds 285,408 placed cells, 216,201 of them logic from synthesis.
+The layouts of release 1.1 are L9, whose layout is L7's, and T16, which keeps
+T13's placement and routing and changes only its repair stage.
 
 The block has two levels. The lane is hardened once and placed eight times in
 a row along the north edge. The top is a strip along the south edge that holds
@@ -797,7 +799,8 @@ on M7 to the four pair controllers, with matched delay to each, and each lane
 builds its own tree from its clock pin at the centre of its south edge. The
 SRAM clock pins join the register tree rather than a separate macro tree. The
 top's own registers are balanced to the lanes' mean arrival at SS and FF,
-because port budgets at the top count from the top's registers.
+because port budgets at the top count from the top's registers. The repair
+stage does this on the routed and extracted top, as described below.
 
 ==================================================================  ======
 Insertion at SS                                                     Budget
@@ -814,26 +817,50 @@ the tree builder size the clock gates, because the smallest gate drove its
 flops with a slow edge and needed two more levels of buffers behind it. Each
 macro clock pin hangs on a ``BUFx8`` of its own beside the pin, fed two
 levels above the nearest leaf, so the macros are clocked at the registers'
-mean. The routed lane has a mean insertion of 185.6 ps at SS (``make
-lane-final``) and 122.7 ps at FF (sign-off), in run L7. The split of 290 ps
-and 240 ps therefore holds, with about 55 ps to spare in the lane.
-These figures rest on the macro's typical-only view for its clock pin and
-are estimates. On the routed top (run T6) the trunk has nine cells from
-the pin to a lane, repeaters about 140 um apart on double-width M6 and M7.
-In T13 the lane pins see the clock at 293.2 to 300.0 ps early and 338.0 to
-345.5 ps late at SS (tree report of the final stage, on the open extractor's
-SPEF), 316 to 323 ps midway. That is up to 33 ps over the 290 ps budget, and
-the lanes' spare absorbs it. The router's own SPEF had put the same pins of
-T7 at 295 to 303 ps midway, because it reads the long, wide trunk wires
-faster.
+mean. The routed lane has a mean insertion of 185.4 ps at SS and 122.8 ps
+at FF in run L9 (``make lane-final``, on the open extractor's SPEF). The
+split of 290 ps and 240 ps therefore holds, with about 55 ps to spare in the
+lane. These figures rest on the macro's typical-only view for its clock pin
+and are estimates. On the routed top (run T6) the trunk has nine cells from
+the pin to a lane, repeaters about 140 um apart on M6 and M7. The trunk nets
+carry a double-width routing rule, but the router draws every trunk segment
+at the default width. In T16, whose trunk and its routing are T13's, the lane
+pins see the clock at 293.2 to 300.0 ps early and 338.0 to 345.5 ps late at
+SS (tree report of the final stage, on the open extractor's SPEF), 316 to
+323 ps midway. That is up to 33 ps over the 290 ps budget, and the lanes'
+spare absorbs it. The router's own SPEF had put the same pins of T7 at 295 to
+303 ps midway, because it reads the long trunk wires faster. Every rebuild of
+the top since T13 (T8 to T12, T14 and T15) routed the trunk 6 to 14 ps
+slower, which the 595 ps limit cannot take (599.3 ps in T14 and 599.9 ps in
+T15). Release 1.1 therefore keeps T13's placement and routing.
 
-Flat timing across both levels (``make flat-timing`` on T13 with the L7
+The clock tree stage balances the top's registers against the lanes' mean
+on placement estimates. Routed and extracted, T13's lanes sat 40.6 ps after
+the top at SS and 40.1 ps at FF. Of the 40.6 ps, 17.6 ps is the stage's own
+estimate, which times every trunk wire at about half the delay that a new
+session on the same database gives. The other 18.8 ps is routing, with the
+top's own tree 15.3 ps faster than its estimate and the lanes' path 3.4 ps
+slower. The repair stage therefore balances the top again on the routed top,
+timed on the open extractor's SPEF. It takes the lanes' mean register
+arrival as the clock pins plus the lane's own mean tree delay and puts
+``BUFx4f_ASAP7_75t_SL`` buffers in front of the top's feed buffer
+(``clk_top_feed``), one at a time, until the top lies less than one buffer
+before the lanes at SS. Because the port budgets count from the top's
+registers, the stage then reads the constraints again before its scan and
+writeback hold repair. T16 took two buffers. In its final stage the top's
+registers see the clock at 494.1 ps at SS and 334.4 ps at FF in func, and
+the lanes' registers 10.5 ps later at SS and 22.2 ps later at FF (record
+``top-fourth-pass``).
+
+Flat timing across both levels (``make flat-timing`` on T16 with the L9
 lanes, both SPEFs from the open extractor) gives an insertion of 557.3 ps in
 func and 587.4 ps in capture at SS, where every branch also passes its
 capture gate and test mux, and 393.5 ps and 412.3 ps at FF. The skew is
-66.0 ps in func and 74.1 ps in capture at SS, and 72.7 ps and 90.9 ps at FF.
-The same check on the router's own SPEFs had read T7 at 536.4 ps and 567.2 ps
-of insertion at SS and 80.7 ps of skew at most.
+41.0 ps in func and 44.3 ps in capture at SS, and 54.2 ps and 72.4 ps at FF.
+The balance moves only the top's registers, so the insertion is that of T13
+while the skew fell from 90.9 ps at most. The same check on the router's own
+SPEFs had read T7 at 536.4 ps and 567.2 ps of insertion at SS and 80.7 ps of
+skew at most.
 
 =========================================================  ======
 Skew across every register and SRAM clock pin of ``clk``   Budget
@@ -844,8 +871,13 @@ Top's registers around the lanes' mean                     15 ps
 Spare under the 100 ps limit                               15 ps
 =========================================================  ======
 
-The routed lane's spread is 25.5 ps in sign-off's clock check (L7,
-estimate), inside its 50 ps.
+The routed lane's spread is 25.5 ps in sign-off's clock check (L9,
+estimate), inside its 50 ps. The top's registers sit 10.5 ps before the
+lanes' mean at SS, inside their 15 ps, and 22.2 ps before it at FF. That is
+7.2 ps over their share and 2.2 ps over the 20 ps that the lane's port
+budgets allow (section Port budgets). The writeback inputs into the lanes
+still keep +23.4 ps of hold at FF in func and +20.9 ps in capture (T16
+hand-off hold reports), and the skew over the block is 72.4 ps at most.
 
 Each lane keeps its port registers (the output register and the ``wb_`` entry
 registers) within 30 ps of its own mean arrival. It closes hold on its
@@ -1009,6 +1041,14 @@ Lane ports               Max delay  Min delay  Left inside the lane
 ``sts_*`` out            450 ps     0 ps       691 ps
 =======================  =========  =========  ====================
 
+The writeback inputs need the whole -50 ps of minimum delay for a second
+reason. The top's timing counts a port's budget from a top register and puts
+5% OCV on each side of the trunk to the lane's clock pin, with no
+reconvergence credit, which is about 30 ps at FF on the 320 ps trunk. A
+budget of -20 ps was tried (L8 and T14). Before the repair stage's balance
+it left the top's writeback pins up to 33 ps short of hold, and the lane
+keeps -50 ps.
+
 In shift mode the lane's clock has a 20 ns period. Its scan ports are timed
 with the top flat, where the crossings above are checked.
 
@@ -1016,12 +1056,17 @@ Targets
 -------
 
 All targets are at SS, 0.63 V and 100 C with OCV, and hold is also checked at
-FF. Each figure names its run. The lane's come from its whole sign-off run
-on the L7 layout (SIGNOFF PASS, 29 checks), which takes power over the
-workload's steady window. The top's come from its sign-off run on T13 in the
-release run, ``make signoff`` on a clean checkout of 8fa9a85, which built
-L7 and T13 again. Figures that span both levels come from the project's own
-checks on T13 with the L7 lanes.
+FF. Each figure names its run. The clock, timing and threshold-share
+figures are those of release 1.1, from the sign-off runs of its release run
+(``make signoff`` on a clean checkout of 9947c95, layouts L9 and T16), from
+``make flat-timing`` on T16 with the L9 lanes and from ``make vt-check``. The
+other figures are release 1.0's, which the release 1.1 run read again within
+a few tenths (347.4 mW and 1.73% and 1.71% of drop at the top).
+The lane's come from its whole sign-off run on the L7 layout (SIGNOFF PASS,
+29 checks), which takes power over the workload's steady window, and the
+top's from its sign-off run on T13 in the release run of 1.0, ``make
+signoff`` on a clean checkout of 8fa9a85. L9's layout is L7's, and T16
+keeps T13's placement and routing.
 
 .. list-table::
    :header-rows: 1
@@ -1033,33 +1078,33 @@ checks on T13 with the L7 lanes.
    * - Insertion delay
      - 595 ps
      - 557.3 ps in func and 587.4 ps in capture at SS, 393.5 ps and
-       412.3 ps at FF. Lane alone 185.6 ps of its 240 ps (estimate)
-     - ``make flat-timing`` on T13 with the L7 lanes, ``make lane-final``
-       on L7
+       412.3 ps at FF. Lane alone 185.4 ps of its 240 ps (estimate)
+     - ``make flat-timing`` on T16 with the L9 lanes, ``make lane-final``
+       on L9
    * - Skew
      - 100 ps
-     - 66.0 ps in func and 74.1 ps in capture at SS, 72.7 ps and 90.9 ps
+     - 41.0 ps in func and 44.3 ps in capture at SS, 54.2 ps and 72.4 ps
        at FF. Lane alone 25.5 ps of its 50 ps (estimate)
-     - ``make flat-timing`` on T13 with the L7 lanes, L7 sign-off
+     - ``make flat-timing`` on T16 with the L9 lanes, L9 sign-off
    * - Setup and hold of each level
      - No negative slack
      - Lane setup +24.5 ps at SS and hold +8.0 ps at FF. Top setup
-       +34.2 ps in func, +214.9 ps in shift and +31.2 ps in capture at SS,
-       hold +8.9 ps, +13.3 ps and +6.4 ps at FF
-     - L7 and T13 sign-off in the release run
+       +16.0 ps in func, +214.9 ps in shift and +12.5 ps in capture at SS,
+       hold +13.3 ps at FF in every mode
+     - L9 and T16 sign-off in the release run of 1.1
    * - Setup and hold across both levels
      - No negative slack
-     - Setup +5.3 ps in func and +2.7 ps in capture at SS, hold +8.0 ps
+     - Setup +13.7 ps in func and +10.1 ps in capture at SS, hold +8.0 ps
        at FF
-     - ``make flat-timing`` on T13 with the L7 lanes
+     - ``make flat-timing`` on T16 with the L9 lanes
    * - SLVT cells
      - At most 35%
-     - Lane 2.27%, top 4.02%, block 2.48%
-     - ``make vt-check`` on L7 and T13
+     - Lane 2.27%, top 4.11%, block 2.49%
+     - ``make vt-check`` on L9 and T16
    * - Hold buffers
      - Under 8% of cell area
-     - Lane 5.75%, top 3.15%, block 5.50%
-     - ``make vt-check`` on L7 and T13
+     - Lane 5.75%, top 3.38%, block 5.52%
+     - ``make vt-check`` on L9 and T16
    * - Lane utilization
      - 54%
      - 54.6% placed, 57.5% routed
@@ -1073,7 +1118,7 @@ checks on T13 with the L7 lanes.
      - Lane 0.259% on VDD and 0.266% on VSS of its 0.4%, at 42.09 mW;
        top 1.73% on VDD and 1.71% on VSS of its 2.0%, at the block's
        347.4 mW (estimates)
-     - L7 and T13 sign-off in the release run
+     - L7 and T13 sign-off in the release run of 1.0
    * - Static IR drop, shift
      - 3% in the worst shift period
      - Sum 0.846%, lane 0.119%, top 0.730%, the worst rail of each
