@@ -8,3 +8,4 @@ TIMER = openroad -no_splash -exit
 -include tools/eq.mk
 -include tools/pnr.mk
 -include tools/sim.mk
+-include tools/eco_eq.mk
