@@ -13,7 +13,7 @@ THREADS ?= 8
 export BUILD THREADS
 
 .PHONY: all ci signoff
-all: handoff
+all: handoff eco-views
 
 include tools/common.mk
 include model/model.mk
@@ -21,6 +21,9 @@ include tb/bench.mk
 include flow/lane.mk
 include flow/top.mk
 include flow/handoff.mk
+include tools/eco.mk
+include flow/eco.mk
+include scripts/eco_bench.mk
 include scripts/checks.mk
 include scripts/scan_sim.mk
 include scripts/own_checks.mk
