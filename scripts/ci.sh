@@ -41,6 +41,10 @@ signoff_step() {
 step top-function signoff_step signoff/vrf.toml --only lock,design,bench,mutants,coverage --out "$build/signoff/ci_vrf"
 step lane-function signoff_step signoff/vrf_lane.toml --only lock,design,bench,mutants,coverage --out "$build/signoff/ci_vrf_lane"
 
+# ECO 1: the patches of eco/ applied to copies, then the lock, the design file and the bench on the copies
+step eco-source make eco-src BUILD="$build"
+step eco-function signoff_step signoff/vrf_eco1.toml --only lock,design,bench --out "$build/signoff/ci_vrf_eco1"
+
 # the lane's flow through placement, with its own checks, then equivalence with the RTL
 step lane-place make lane-place THREADS="$threads"
 step lane-equivalence make lane-eq THREADS="$threads"

@@ -331,6 +331,10 @@ puts $rst "A pair's chain c runs through chain c of its even lane and then of it
 puts $rst "Each lane has $lane_scan_flops scan flops and the top $top_scan_flops, all on chains."
 puts $rst "The length counts flops from scan_in to scan_out, and a chain marked inverted"
 puts $rst "delivers the complement of what entered."
+if {[info exists ::env(CAPTURE_NOTE)] && $::env(CAPTURE_NOTE) ne ""} {
+  puts $rst ""
+  puts $rst $::env(CAPTURE_NOTE)
+}
 puts $rst ""
 puts $rst $rule
 puts $rst [join [lmap word $header width $widths {format %-${width}s $word}] "  "]

@@ -1,9 +1,15 @@
 #!/usr/bin/env bash
-# Every level rebuilt to GDS with its hand-off views, the sign-off runs of the
-# lane and the top, the project's own checks, and last the hand-off IR reports,
-# which take their figures from the sign-off runs and make shift-ir. Each step
-# runs even when one before it failed; STEPS="x-check vt-check" runs only the
-# steps named.
+# Every level rebuilt to GDS with its hand-off views, release 1.1's top and
+# the ECO on it, the sign-off runs of the lane, the release top and the ECO,
+# the release runs of the lane and the ECO, and the project's own checks on
+# the ECO's block (BUILD=build/eco1, and the eco-* targets from build/). Each step runs even when one before it
+# failed; STEPS="x-check vt-check" runs only the steps named.
+#
+# The sign-off runs, the release runs and the long simulations go side by
+# side in two rounds, each with a quarter of THREADS. A sign-off run passes on SIGNOFF
+# PASS. It is OPEN, and no failure, when all that it leaves open or fails is
+# the level's 'tool:' rows of signoff/pending; a release run allows nothing
+# open, so there that is a FAIL on those rows alone.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,9 +17,13 @@ build="${BUILD:-build}"
 threads="${THREADS:-8}"
 only="${STEPS:-}"
 logs="$build/signoff/logs"
+eco="$build/eco1"
 
-checks="x-check vt-check scan-map scan-sim-lane scan-sim-top flat-timing floorplan-check placement-check shift-ir lane-ir-estimate handoff-ir"
-all_steps="build signoff-vrf_lane signoff-vrf $checks"
+checks="x-check eco-x-check vt-check scan-map scan-sim-lane eco-scan-sim-top eco-capture-sim eco-clock-eq eco-bench \
+flat-timing floorplan-check placement-check shift-ir lane-ir-estimate handoff-ir"
+signoff_steps="signoff-vrf_lane signoff-vrf signoff-vrf_eco1"
+release_steps="release-vrf_lane release-vrf_eco1"
+all_steps="build $signoff_steps $release_steps $checks"
 for name in $only; do
   if [[ " $all_steps " != *" $name "* ]]; then
     echo "signoff.sh: no step $name (steps: $all_steps)"
@@ -27,42 +37,112 @@ results=()
 seconds=()
 failed=0
 
-step() {
+wanted() {
+  [ -z "$only" ] || [[ " $only " == *" $1 "* ]]
+}
+
+# Runs a step in the background; finish_steps collects it.
+declare -A started
+declare -A pids
+start_step() {
   local name="$1"
   shift
-  if [ -n "$only" ] && [[ " $only " != *" $name "* ]]; then
-    return
-  fi
-  local started=$SECONDS
+  wanted "$name" || return 0
+  echo "== $name (started)"
+  started[$name]=$SECONDS
+  ( "$@" > "$logs/$name.log" 2>&1; echo $? > "$logs/$name.status" ) &
+  pids[$name]=$!
+}
+
+finish_steps() {
+  local name
+  for name in "$@"; do
+    [ -n "${pids[$name]:-}" ] || continue
+    wait "${pids[$name]}"
+    local status
+    status=$(cat "$logs/$name.status" 2>/dev/null || echo 1)
+    record "$name" "$status" $((SECONDS - ${started[$name]}))
+    unset "pids[$name]"
+  done
+}
+
+record() {
+  local name="$1" status="$2" took="$3"
   local result=pass
-  echo "== $name"
-  if ! "$@" > "$logs/$name.log" 2>&1; then
-    result=FAIL
-    failed=$((failed + 1))
-  fi
+  case $status in
+    0) result=pass ;;
+    3) result=OPEN ;;
+    *) result=FAIL; failed=$((failed + 1)) ;;
+  esac
   names+=("$name")
   results+=("$result")
-  seconds+=($((SECONDS - started)))
-  echo "   $result ($((SECONDS - started)) s), $logs/$name.log"
-  if [ $result = FAIL ]; then
+  seconds+=("$took")
+  echo "   $name: $result ($took s), $logs/$name.log"
+  if [ "$result" != pass ]; then
     tail -15 "$logs/$name.log" | sed 's/^/   | /'
   fi
 }
 
-# A whole run passes only with exit status 0 and a last line that starts with
-# SIGNOFF PASS and the level's name.
-# The configurations name build/, so a run from any other build folder would
-# judge the wrong layout, and fails.
+step() {
+  local name="$1"
+  shift
+  wanted "$name" || return 0
+  echo "== $name"
+  local begun=$SECONDS
+  "$@" > "$logs/$name.log" 2>&1
+  record "$name" $? $((SECONDS - begun))
+}
+
+# The checks that a level leaves to its 'tool:' rows of signoff/pending
+tool_rows() {
+  awk -v level="$1" '{ split($1, item, ":") } item[1] == level && $2 == "tool:" { print item[2] }' signoff/pending | sort -u
+}
+
+# Exit status 0 on SIGNOFF PASS, 3 when only the level's 'tool:' rows stand
+# open (or, in a release run, fail), 1 otherwise. The configurations name
+# build/, so a run from any other build folder would judge the wrong layout,
+# and fails.
 signoff_step() {
   local level="$1"
-  local log="$logs/signoff-$level.log"
+  local kind="$2"
+  local out="$build/signoff/$level"
+  local flags=()
+  if [ "$kind" = release ]; then
+    out="$build/signoff/${level}_release"
+    flags=(--release)
+  fi
   if [ "$(realpath -m "$build")" != "$(realpath -m build)" ]; then
     echo "signoff/$level.toml reads build/, but BUILD is $build"
     return 1
   fi
-  signoff run "signoff/$level.toml" -j "$threads" --out "$build/signoff/$level" 2>&1
-  local status=$?
-  [ $status -eq 0 ] && [[ "$(tail -n 1 "$log")" == "SIGNOFF PASS $level:"* ]]
+  local output status
+  output=$(signoff run "signoff/$level.toml" "${flags[@]}" -j "$run_threads" --out "$out" 2>&1)
+  status=$?
+  echo "$output"
+  local last
+  last=$(echo "$output" | tail -n 1)
+  if [ $status -eq 0 ] && [[ "$last" == "SIGNOFF PASS $level:"* ]]; then
+    return 0
+  fi
+  local word list
+  if [ "$kind" = release ]; then
+    word=failed
+  else
+    word=open
+  fi
+  [[ "$last" == "SIGNOFF OPEN $level "* || "$last" == "SIGNOFF FAIL $level "* ]] || return 1
+  list=$(echo "$last" | sed -n "s/.*; $word: \([^;]*\).*/\1/p" | tr -d ' ' | tr ',' '\n' | sort -u)
+  if [ "$kind" != release ] && [[ "$last" == "SIGNOFF FAIL"* ]]; then
+    return 1
+  fi
+  if [ "$kind" = release ] && echo "$last" | grep -q '; open: '; then
+    return 1
+  fi
+  if [ -n "$list" ] && [ "$list" = "$(tool_rows "$level")" ]; then
+    echo "signoff.sh: $level is $word only on its 'tool:' rows: $(echo $list)"
+    return 3
+  fi
+  return 1
 }
 
 # A check fails when its make target is missing. A name that is only
@@ -70,8 +150,11 @@ signoff_step() {
 # because make would pass it doing nothing.
 check_step() {
   local target="$1"
+  local folder="$eco"
+  # The ECO's own targets find its folder from the main build folder.
+  [[ $target == eco-* ]] && folder="$build"
   local database
-  database=$(make -pq BUILD="$build" THREADS="$threads" 2>/dev/null)
+  database=$(make -pq BUILD="$folder" 2>/dev/null)
   if ! awk -v target="$target:" '
       $1 == target { found = 1; if (NF > 1) rule = 1; next }
       found && /^$/ { found = 0 }
@@ -80,27 +163,53 @@ check_step() {
     echo "no make target $target"
     return 1
   fi
-  make "$target" BUILD="$build" THREADS="$threads"
+  make "$target" BUILD="$folder" THREADS="$run_threads" TOP_THREADS="$run_threads"
 }
 
-# every level to GDS, and the views
+# every level to GDS, the ECO, and the views of releases 1.1 and 1.2
 step build make all BUILD="$build" THREADS="$threads"
 
-# the sign-off command, lane first
-step signoff-vrf_lane signoff_step vrf_lane
-step signoff-vrf signoff_step vrf
+# The three sign-off runs go side by side with the two block simulations of
+# the ECO, and the short checks run meanwhile. Then the two release runs go
+# side by side with the lane's simulations and the shift IR check, and the
+# hand-off IR reports, which read the sign-off runs, come last.
+run_threads=$(( threads / 4 > 1 ? threads / 4 : 1 ))
+for level in vrf_lane vrf vrf_eco1; do
+  start_step "signoff-$level" signoff_step "$level" whole
+done
 
-# own checks
-for target in $checks; do
+# The own checks read the ECO's block, and the hand-off IR reports its
+# sign-off runs, through the ECO's build folder.
+mkdir -p "$eco/signoff"
+ln -sfn "$(realpath -m "$build/signoff/vrf_lane")" "$eco/signoff/vrf_lane"
+ln -sfn "$(realpath -m "$build/signoff/vrf_eco1")" "$eco/signoff/vrf"
+
+for target in eco-scan-sim-top eco-capture-sim; do
+  start_step "$target" check_step "$target"
+done
+for target in x-check eco-x-check vt-check scan-map eco-clock-eq eco-bench flat-timing floorplan-check \
+    placement-check lane-ir-estimate; do
   step "$target" check_step "$target"
 done
+finish_steps $signoff_steps eco-scan-sim-top eco-capture-sim
+
+for level in vrf_lane vrf_eco1; do
+  start_step "release-$level" signoff_step "$level" release
+done
+for target in scan-sim-lane shift-ir; do
+  start_step "$target" check_step "$target"
+done
+finish_steps scan-sim-lane shift-ir
+step handoff-ir check_step handoff-ir
+finish_steps $release_steps
 
 echo
 printf '%-18s %-6s %8s\n' step result seconds
 for index in "${!names[@]}"; do
   printf '%-18s %-6s %8d\n' "${names[$index]}" "${results[$index]}" "${seconds[$index]}"
 done
-echo "signoff.sh: $((${#names[@]} - failed)) passed, $failed failed"
+opened=$(printf '%s\n' "${results[@]}" | grep -c '^OPEN$' || true)
+echo "signoff.sh: $((${#names[@]} - failed - opened)) passed, $opened open on 'tool:' rows alone, $failed failed"
 if ((failed)) || ((${#names[@]} == 0)); then
   exit 1
 fi

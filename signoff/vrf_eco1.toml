@@ -27,3 +27,23 @@ except = [
   "load_slew9957", "load_slew9958", "load_slew9959",
   "u_clock_unit.pulse_count\\[2\\]$_SDFFE_PP0P_",
 ]
+
+# The ECO's own targets (record eco1): the cones that synthesis gives the
+# change and nothing else added, no cell of the release top moved or resized,
+# and no net rerouted but the patch stage's 27 changed nets and the 7 nets of
+# the swept gates, which are gone.
+[[goal]]
+figure = "cells_added"
+max = 15
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 34

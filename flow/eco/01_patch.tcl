@@ -190,6 +190,7 @@ foreach register $eco_new_registers {
 # its first net behind them gets the new driver. Every load behind that net
 # must be an endpoint of the same new signal or a gate of the old cones.
 set old_drivers {}
+set old_flavour [dict create]
 foreach endpoint $eco_endpoints {
   lassign $endpoint name pin new_net
   set inst [$block findInst $name]
@@ -226,6 +227,8 @@ foreach endpoint $eco_endpoints {
     }
   }
   if {[set driver [net_driver $net]] ne ""} {
+    regexp {_ASAP7_75t_(L|R|SL)$} [[[$driver getInst] getMaster] getName] -> flavour
+    dict set old_flavour [$net getName] $flavour
     lappend old_drivers [$driver getInst]
     $driver disconnect
   }
@@ -234,6 +237,10 @@ foreach endpoint $eco_endpoints {
 }
 
 # New gates
+#
+# A gate that takes over the net of an old driver takes that driver's
+# threshold flavour too, since the repair stages chose it for the path (the
+# capture enable's AO32 was SLVT).
 foreach gate $eco_gates {
   lassign $gate name master connections
   set inst [odb::dbInst_create $block [$db findMaster $master] eco1[string trimright $name _]]
@@ -245,6 +252,14 @@ foreach gate $eco_gates {
     set net [dict get $net_of $new_net]
     [$inst findITerm $pin] connect $net
     touch $net
+    if {[[$inst findITerm $pin] isOutputSignal] && [dict exists $old_flavour [$net getName]]} {
+      set flavour [dict get $old_flavour [$net getName]]
+      set twin [$db findMaster [regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$flavour"]]
+      if {$twin ne "NULL" && [$twin getName] ne $master} {
+        $inst swapMaster $twin
+        puts "patch: [$inst getName] takes the old driver's flavour, [$twin getName]"
+      }
+    }
   }
   lappend added $inst
 }
