@@ -26,4 +26,5 @@ include flow/eco.mk
 include scripts/eco_bench.mk
 include scripts/checks.mk
 include scripts/scan_sim.mk
+include scripts/eco_checks.mk
 include scripts/own_checks.mk

@@ -6,7 +6,7 @@
 # failed; STEPS="x-check vt-check" runs only the steps named.
 #
 # The sign-off runs, the release runs and the long simulations go side by
-# side in two rounds, each with a quarter of THREADS. A sign-off run passes on SIGNOFF
+# side in two rounds, as below. A sign-off run passes on SIGNOFF
 # PASS. It is OPEN, and no failure, when all that it leaves open or fails is
 # the level's 'tool:' rows of signoff/pending; a release run allows nothing
 # open, so there that is a FAIL on those rows alone.
@@ -169,14 +169,14 @@ check_step() {
 # every level to GDS, the ECO, and the views of releases 1.1 and 1.2
 step build make all BUILD="$build" THREADS="$threads"
 
-# The three sign-off runs go side by side with the two block simulations of
-# the ECO, and the short checks run meanwhile. Then the two release runs go
-# side by side with the lane's simulations and the shift IR check, and the
-# hand-off IR reports, which read the sign-off runs, come last.
-run_threads=$(( threads / 4 > 1 ? threads / 4 : 1 ))
-for level in vrf_lane vrf vrf_eco1; do
-  start_step "signoff-$level" signoff_step "$level" whole
-done
+# The tops' sign-off runs read the lane's own run (its power and its level
+# check), so the lane's whole run goes first, beside the short checks and the
+# two block simulations of the ECO. Then the two tops' whole runs and both
+# release runs go side by side with the lane's simulations and the shift IR
+# check, and the hand-off IR reports, which read the sign-off runs, come
+# last.
+run_threads=$(( threads / 2 > 1 ? threads / 2 : 1 ))
+start_step signoff-vrf_lane signoff_step vrf_lane whole
 
 # The own checks read the ECO's block, and the hand-off IR reports its
 # sign-off runs, through the ECO's build folder.
@@ -184,22 +184,27 @@ mkdir -p "$eco/signoff"
 ln -sfn "$(realpath -m "$build/signoff/vrf_lane")" "$eco/signoff/vrf_lane"
 ln -sfn "$(realpath -m "$build/signoff/vrf_eco1")" "$eco/signoff/vrf"
 
+run_threads=$(( threads / 4 > 1 ? threads / 4 : 1 ))
 for target in eco-scan-sim-top eco-capture-sim; do
   start_step "$target" check_step "$target"
 done
-for target in x-check eco-x-check vt-check scan-map eco-clock-eq eco-bench flat-timing floorplan-check \
-    placement-check lane-ir-estimate; do
+for target in x-check eco-x-check vt-check scan-map eco-clock-eq floorplan-check placement-check lane-ir-estimate \
+    flat-timing; do
   step "$target" check_step "$target"
 done
-finish_steps $signoff_steps eco-scan-sim-top eco-capture-sim
+finish_steps signoff-vrf_lane
 
+for level in vrf vrf_eco1; do
+  start_step "signoff-$level" signoff_step "$level" whole
+done
 for level in vrf_lane vrf_eco1; do
   start_step "release-$level" signoff_step "$level" release
 done
 for target in scan-sim-lane shift-ir; do
   start_step "$target" check_step "$target"
 done
-finish_steps scan-sim-lane shift-ir
+step eco-bench check_step eco-bench
+finish_steps eco-scan-sim-top eco-capture-sim scan-sim-lane shift-ir signoff-vrf signoff-vrf_eco1
 step handoff-ir check_step handoff-ir
 finish_steps $release_steps
 
