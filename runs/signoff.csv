@@ -17,6 +17,24 @@ vrf,setup_slack_ns,0.012512
 vrf,synth_cells,20981
 vrf,timed_endpoints,44986
 vrf,wire_length_um,386481
+vrf_eco1,bench_miss_pipe_gap,300
+vrf_eco1,bench_pair_cycles,16
+vrf_eco1,bench_power_from_ns,403.368
+vrf_eco1,bench_power_to_ns,1007.83
+vrf_eco1,bench_realloc_cycles,4
+vrf_eco1,cell_area_um2,4337.75
+vrf_eco1,core_area_um2,163604
+vrf_eco1,die_area_um2,164434
+vrf_eco1,excepted_endpoints,14722
+vrf_eco1,exceptions,10
+vrf_eco1,hold_slack_ns,0.013273
+vrf_eco1,max_delays_ns,1.176
+vrf_eco1,period_ns,1.176
+vrf_eco1,power_mw,347.422
+vrf_eco1,setup_slack_ns,0.012692
+vrf_eco1,synth_cells,20963
+vrf_eco1,timed_endpoints,44988
+vrf_eco1,wire_length_um,386837
 vrf_lane,bench_miss_pipe_gap,300
 vrf_lane,bench_pair_cycles,16
 vrf_lane,bench_power_from_ns,403.368
