@@ -65,6 +65,11 @@ proc class_of {name master_name type} {
     return remap
   }
 
+  # ECO 1 names the gates of its new cones after synthesis' cells.
+  if {[regexp {^eco1_[0-9]+$} $name]} {
+    return logic
+  }
+
   # Ties come from synthesis and from the flow, which gives some pins a tie of their own.
   if {[regexp {^TIE(HI|LO)} $master_name]} {
     return tie
