@@ -21,11 +21,13 @@ ECO_FROZEN = $(sort $(filter-out tb/README.rst,$(shell find rtl tb constraints -
 
 .PHONY: eco-src eco-synth eco eco-force
 
-# The copies are made again only when a patch or a frozen file changes in content.
+# The copies are made again only when a patch or a frozen file changes in
+# content. Each stamp is written under a name of its own process first, since
+# checks that run side by side each make it.
 $(ECO)/src.inputs.md5: eco-force
 	@mkdir -p $(@D)
-	@md5sum $(ECO_PATCHES) $(ECO_FROZEN) design.json > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; md5sum $(ECO_PATCHES) $(ECO_FROZEN) design.json > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # The copy is made beside the old one and swapped in whole, so that a run
 # reading the old copy never sees a half-patched one.
@@ -47,9 +49,9 @@ eco-src: $(ECO)/design.json
 # Synthesis
 $(ECO)/synth.inputs.md5: eco-force $(ECO)/design.json
 	@mkdir -p $(@D)
-	@{ $(ECO_SYNTH_VERSION); cd $(ECO_SRC) && md5sum $(CURDIR)/tools/synth.tcl constraints/vrf/*.sdc rtl/common/*.sv \
-	   rtl/top/*.sv rtl/lane/vrf_lane.sv; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$(abspath $@).new.$$$$; { $(ECO_SYNTH_VERSION); cd $(ECO_SRC) && md5sum $(CURDIR)/tools/synth.tcl \
+	   constraints/vrf/*.sdc rtl/common/*.sv rtl/top/*.sv rtl/lane/vrf_lane.sv; } > $$new; \
+	cd $(CURDIR); if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO)/synth/synth.v: $(ECO)/synth.inputs.md5
 	$(call eco_synth,$(ECO_SRC),$(ECO)/synth)
@@ -68,8 +70,8 @@ $(ECO)/cones.tcl: $(TOP)/synth.v $(ECO)/synth/synth.v flow/eco/cones.py
 define eco_step
 $(ECO)/$(1).inputs.md5: eco-force $(2)
 	@mkdir -p $$(@D)
-	@{ $$(PNR_VERSION); md5sum flow/eco/$(1).tcl $(2); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { $$(PNR_VERSION); md5sum flow/eco/$(1).tcl $(2); } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $(3): override THREADS = $(TOP_THREADS)
 $(3): $(ECO)/$(1).inputs.md5

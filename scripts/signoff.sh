@@ -194,17 +194,19 @@ for target in x-check eco-x-check vt-check scan-map eco-clock-eq floorplan-check
 done
 finish_steps signoff-vrf_lane
 
+# At most two runs of a top go at once: with three, and the simulations, a
+# run was stopped for want of memory (48 GB).
 for level in vrf vrf_eco1; do
   start_step "signoff-$level" signoff_step "$level" whole
 done
-for level in vrf_lane vrf_eco1; do
-  start_step "release-$level" signoff_step "$level" release
-done
+start_step release-vrf_lane signoff_step vrf_lane release
 for target in scan-sim-lane shift-ir; do
   start_step "$target" check_step "$target"
 done
 step eco-bench check_step eco-bench
-finish_steps eco-scan-sim-top eco-capture-sim scan-sim-lane shift-ir signoff-vrf signoff-vrf_eco1
+finish_steps signoff-vrf
+start_step release-vrf_eco1 signoff_step vrf_eco1 release
+finish_steps eco-scan-sim-top eco-capture-sim scan-sim-lane shift-ir signoff-vrf_eco1
 step handoff-ir check_step handoff-ir
 finish_steps $release_steps
 
