@@ -15,11 +15,13 @@ that passed, or "open" with what failed or has not run. Every state below
 reads from the current runs. "L7 sign-off" is the lane's whole sign-off run
 on the L7 layout, which ended in SIGNOFF PASS. "Top bench" is the top's
 sign-off bench and gate-level runs at b466a35, which passed all twelve bench
-runs on the RTL and on the netlists. The current layouts are run L9 for the
-lane, whose layout is L7's, and run T16 for the top, which keeps T13's
-placement and routing. The clock and timing states read from T16 with the
-L9 lanes. The other own checks ran on T13 with the L7 lanes, or on T7 where
-T13 keeps its layout and a check has not run again. The release run of 1.1,
+runs on the RTL and on the netlists. The layouts of release 1.1 are run L9
+for the lane, whose layout is L7's, and run T16 for the top, which keeps
+T13's placement and routing. Release 1.2 is ECO 1, a change of the clock
+unit made on T16's routed database with the L9 lanes unchanged, and the rows
+that name it read from its own runs. The clock and timing states read from
+T16 with the L9 lanes. The other own checks ran on T13 with the L7 lanes, or
+on T7 where T13 keeps its layout and a check has not run again. The release run of 1.1,
 ``make signoff`` on a clean checkout of 9947c95, runs them all again on L9
 and T16, and its verdicts are given in the run record ``release-1.1``. The
 protocol models (``make model``) run outside it.
@@ -98,7 +100,7 @@ First review
      - High
      - A test clock controller per pair and for the top passes exactly two
        ``clk`` pulses from a pulse counter, and switches only while both
-       clocks are low.
+       clocks are low. ECO 1 raises the count to three (row E1).
      - Shift, capture and shift simulation of the netlist, and the
        ``slack`` check in capture mode
      - Passes. ``make scan-sim-top`` on T7 with the L7 lanes loads every
@@ -252,11 +254,19 @@ Second review
        divider's gate and see only one, so no transition can be launched and
        captured inside the AXI domain.
      - Medium
-     - None. Transition faults inside the AXI domain are not tested, and
-       stuck-at faults there are.
-     - Shift, capture and shift simulation (stuck-at only)
-     - Open. ``make scan-sim-top`` on T7 tests the AXI flops for stuck-at
-       faults only, as planned.
+     - None through release 1.1, which tested the AXI domain for stuck-at
+       faults only. ECO 1 gives three capture pulses and sets the divider's
+       phase on every shift edge of the top, so after a load the AXI flops
+       launch at pulse 1 and capture at pulse 3.
+     - Shift, capture and shift simulation, and the capture simulation of
+       the routed block with one AXI transition
+     - Closed in release 1.2 by the runs of ECO 1 in its release run
+       (record ``eco1``): ``make eco-capture-sim`` sees the AXI flops take
+       pulses 1 and 3 and one AXI transition launched at pulse 1 and
+       captured at pulse 3, ``make eco-scan-sim-top`` passes at three pulses,
+       and the ECO's sign-off run is open on the placement item alone.
+       Release 1.1 stays as it was, with the AXI flops tested for stuck-at
+       faults only.
    * - 2.5
      - A masked or short load that misses the cache holds W2 entries that
        its grants reserved. The lane then holds commands in its queue, and
@@ -315,3 +325,85 @@ Found by the protocol models
        protocol-model cases in ``+test=bypass``
      - Passes (``make model``, ``bypass`` in the L7 sign-off and the top
        bench)
+
+Review of ECO 1
+---------------
+
+The plan of ECO 1 was reviewed before the change, against the requirements
+and the released design, in the same way as the architecture, and four
+faults could be shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 18 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - E1
+     - The plan gave the top three capture pulses and the lane pairs two. In
+       the bench's ``capture`` run lane commands are then lost and lane
+       status is counted twice. The first failure is the bench's check of
+       two top edges in a row.
+     - High
+     - All five controllers share one capture enable and give three pulses
+       each.
+     - The bench's ``capture`` run with three pulses (``make eco-bench``),
+       which must first refuse the release 1.1 RTL
+     - Passes. ``make eco-bench`` passes all 14 runs on the ECO's RTL and
+       refuses the release 1.1 RTL ("2 top clock edges after scan_en fell,
+       expected three in a row"). The release bench's ``capture`` run still
+       passes on the release RTL and fails on the ECO's ("3 top clock
+       edges"). The ECO's sign-off run passes its bench on the RTL and its
+       gate-level runs of the bench on the synthesized and final netlists.
+   * - E2
+     - The block's shift simulation counts two capture pulses and fails on
+       the ECO unchanged.
+     - Medium
+     - The shift simulation counts three on the ECO. The specification and
+       the integration notes give the pulses per domain.
+     - ``make eco-scan-sim-top`` on the ECO's routed top, and ``make
+       eco-capture-sim``, which checks the pulses per domain and one AXI
+       transition launched at pulse 1 and captured at pulse 3
+     - Passes. On T16's netlist the patched shift simulation fails with "2
+       clk pulses reached the chains, not 3", and ``make eco-capture-sim``
+       fails on the AXI flops' pulses and the transition. On the ECO's
+       routed top ``make eco-scan-sim-top`` passes (three pulses reached
+       42,296 flop pins, worst shift edge 13,746 of 59,155 flops), and ``make
+       eco-capture-sim`` passes: pairs 0 to 3 and the top took pulses 1, 2
+       and 3, the AXI flops 1 and 3, the transition from
+       ``u_csr.state_q[0]`` to ``u_csr.write_address_q[0]`` was captured,
+       and the 59,135 unloaded bits equal the captured state.
+   * - E3
+     - Sign-off's equivalence and RTL comparison hold ``scan_en`` and
+       ``test_mode`` at 0, where both versions of the RTL are the same
+       function, so neither check sees the change.
+     - Medium
+     - ``make eco-clock-eq`` cuts the clock unit out of the flat routed
+       netlist (every cell in the fan-in cones of its outputs back to the
+       top's inputs, through the flow's buffers) and proves it equal to the
+       patched ``vrf_clock_unit`` with ``test_mode`` and ``scan_en`` free.
+     - ``make eco-clock-eq``, which must first find T16 different from the
+       patched unit and equal to its own, and ``make eco-x-check``
+     - Passes. The ECO's netlist is equivalent (322 cells). T16 is not
+       equivalent to the patched unit, differing on ``axi_phase``, and is
+       equivalent to the release unit. ``make eco-x-check`` passes the
+       four-state run on the ECO's routed netlists and refuses a copy with
+       one lane pair's reset cut. The proof ends at the unit's outputs, so
+       the clock trees after the mode muxes, the scan-enable tree, the chains
+       and the ``scan_out`` mux are checked by the capture simulation alone.
+   * - E4
+     - The frozen-layout items of sign-off for placement and the clock tree
+       fail as the plan declared them, because removed fillers count as
+       removed cells and the new flop is a new clock sink.
+     - Low
+     - The 11 swept cells and the new flop are listed as exceptions with
+       their reason. Fill needs no entry, because the check leaves it aside,
+       and listing the fillers failed as names that match no change.
+     - Sign-off's frozen-layout check of the ECO against T16
+     - Passes. Ports, pins, pin order, outline, placement and clock tree are
+       kept, with 15 cells added, 11 removed, none resized or moved, and 34
+       nets rerouted.

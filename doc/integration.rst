@@ -175,11 +175,33 @@ loads and unloads every chain in this order, and it passed in ``make
 signoff`` at 3e8b981.
 
 To capture, keep ``scan_clk`` low, keep ``clk`` running at 850 MHz, and
-lower ``scan_en``. Every lane pair and the top then receive exactly two
-``clk`` pulses at once, which launch and capture. Keep ``scan_en`` low for at
-least 16 ``clk`` cycles, then raise it to unload. Hold the functional inputs
-steady through capture. The AXI flops receive only one of the two pulses, so
-their stuck-at faults are tested and their transition faults are not.
+lower ``scan_en``. Every lane pair and the top then receive exactly three
+``clk`` pulses at once. The AXI flops run on ``clk`` divided by two, and
+after a load they take the first and the third pulse, so they launch at
+pulse 1 and capture at pulse 3, one AXI period later.
+
+==================  ==============  =========
+Flops               Capture pulses  Spacing
+==================  ==============  =========
+Lane pairs 0 to 3   1, 2 and 3      1.176 ns
+Top core            1, 2 and 3      1.176 ns
+AXI, after a load   1 and 3         2.352 ns
+==================  ==============  =========
+
+Keep ``scan_en`` low for at least 16 ``clk`` cycles, then raise it to
+unload. The pulse counter needs four ``clk`` cycles once the fall has passed
+the synchronizer of ``scan_en``, so 16 leave ample room. Hold the functional
+inputs steady through capture. A capture with no shift before it, in
+mid-traffic with ``scan_clk`` held low, leaves the AXI divider in its
+functional phase, and the AXI flops then take one or two of the pulses as
+``axi_phase`` gives them. Release 1.1 gave every domain two pulses and the
+AXI flops one, so it tested the AXI flops for stuck-at faults only.
+
+The capture simulation (``make eco-capture-sim``) checks these pulse counts
+and one AXI transition from pulse 1 to pulse 3 on the routed block of
+release 1.2, and the shift simulation runs there with three pulses (``make
+eco-scan-sim-top``). Both pass, and both refuse the routed top of release
+1.1 (record ``eco1``).
 
 Every phase clock, the top's included, rests low while ``scan_clk`` is held
 low after a whole round, so the test clock muxes switch with both inputs
@@ -316,15 +338,19 @@ for the legality item. It is clean on both final DEFs, 214,338 cells of the
 lane (L7) and 1,021,684 of the top with fill (T13), and refuses a top with
 one cell half a site off. The release run of 1.1, ``make signoff`` on a
 clean checkout of 9947c95, builds L9 and T16, and its verdicts are given in
-the run record ``release-1.1``. The open items and weak points, each with its
-figure:
+the run record ``release-1.1``. Release 1.2 (ECO 1 on T16) has a sign-off
+run of its own, with the same pending row for placement legality, and its
+verdicts are given in the run record ``eco1``. The open items and weak
+points, each with its figure:
 
 * Placement legality of the top has no verdict from sign-off, as above.
 * Every figure that rests on the ``fakeram7_128x64`` macro, whose timing view
   is typical only, is an estimate, and so is its 1.5 mW for IR analysis.
-* Transition faults inside the AXI domain are not tested, because capture
-  gives the AXI flops one ``clk`` pulse of the two (second review case 4,
-  open). Their stuck-at faults are.
+* The equivalence proof of ECO 1 covers the clock unit with ``test_mode``
+  and ``scan_en`` free, and ends at its outputs. Beyond them, the clock trees
+  after the mode muxes, the scan-enable tree, the chains and the ``scan_out``
+  mux are checked by the capture simulation alone (``make
+  eco-capture-sim``).
 * The budgets of ``fu_credit`` and ``axi_phase`` (590 ps each, the dispatch
   budget) are in the block's constraints but not among its locked targets.
 * The clock has little room left. Flat insertion is 587.4 ps in capture at

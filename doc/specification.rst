@@ -10,7 +10,9 @@ sit beside the vector functional units. It is built in ASAP7 for 850 MHz
 estimate, about 216,000 placed cells. As laid out in runs L7 (lane) and T13
 (top) it holds 285,408 placed cells, 216,201 of them logic from synthesis.
 The layouts of release 1.1 are L9, whose layout is L7's, and T16, which keeps
-T13's placement and routing and changes only its repair stage.
+T13's placement and routing and changes only its repair stage. Release 1.2
+is ECO 1, a change of the clock unit's test clocking made on T16's routed
+database, with the L9 lanes unchanged.
 
 The block has two levels. The lane is hardened once and placed eight times in
 a row along the north edge. The top is a strip along the south edge that holds
@@ -540,17 +542,31 @@ Mode     ``test_mode``  ``scan_en``  Clock of each lane pair and of the top
 func     0              0            ``clk``
 shift    1              1            ``scan_phase<p>`` for pair ``p``,
                                      ``scan_phase_top`` for the top
-capture  1              0            Two ``clk`` pulses after ``scan_en`` falls
+capture  1              0            Three ``clk`` pulses after ``scan_en`` falls
 =======  =============  ===========  ============================================
 
 Each lane pair and the top's own flops take their clock from a test clock
 controller in the clock unit, and the pair controllers are placed below their
 pairs. With ``test_mode`` low a controller passes ``clk``. With
 ``test_mode`` high it passes its phase clock while ``scan_en`` is high, and
-after ``scan_en`` falls exactly two ``clk`` pulses. The pulses come through a
-clock gate whose enable is one pulse counter for all five controllers,
-clocked by ``clk`` behind a synchronizer of ``scan_en``. Capture is
-launch-on-capture at 850 MHz.
+after ``scan_en`` falls exactly three ``clk`` pulses. The pulses come through
+a clock gate whose enable is one pulse counter for all five controllers. The
+counter has three bits and runs on the free ``clk`` behind a synchronizer of
+``scan_en``. It is cleared while the synchronized ``scan_en`` is high, opens
+the gates at counts 1 to 3, and holds at 4 until the next shift clears it.
+Capture is launch-on-capture at 850 MHz.
+
+====================  ==============  =========
+Flops                 Capture pulses  Spacing
+====================  ==============  =========
+Lane pairs 0 to 3     1, 2 and 3      1.176 ns
+Top, ``top_clk``      1, 2 and 3      1.176 ns
+AXI, ``axi_clk``      1 and 3         2.352 ns
+====================  ==============  =========
+
+The AXI row holds after a load. Every domain advances by three ``clk``
+cycles in step, so a capture in mid-traffic is a pause of the same length for
+the whole block.
 
 The controller's muxes are plain cell muxes, so their select may change only
 while both clock inputs are low. The tester holds ``scan_clk`` low during
@@ -566,8 +582,22 @@ and gave the top's flops an extra edge when ``scan_en`` rose after capture.
 
 The AXI flops sit behind the ``axi_clk`` gate, whose test enable is
 ``scan_en``, so in shift they follow the top's phase clock. In capture the
-divider lets only one of the two pulses through. Stuck-at faults in the AXI
-domain are tested, but transition faults inside it are not. This is open.
+gate is enabled by the divider flop ``axi_phase_q``, which toggles on the
+top's clock. While ``test_mode`` and ``scan_en`` are high, every shift edge
+of the top sets ``axi_phase_q`` to 1 (and ``axi_phase`` with it). After a
+load the gate is therefore open at capture pulse 1, closed at pulse 2 and
+open again at pulse 3. The AXI flops launch at pulse 1 and capture at pulse
+3, one AXI period later, so transition faults inside the AXI domain are
+tested at speed. This adds no timing relation, and the capture constraints
+stay as they were. Functional mode is unchanged.
+
+A capture that no shift edge of the top precedes, such as one in mid-traffic
+with ``scan_clk`` held low, leaves ``axi_phase_q`` in its functional phase.
+The AXI flops then take one or two of the three pulses, as the divider gives
+them, and stay in step with ``axi_phase``.
+
+Release 1.1 gave every controller two pulses, of which the AXI flops took
+one, so it tested the AXI domain for stuck-at faults only.
 
 Scan
 ----
@@ -575,7 +605,8 @@ Scan
 Scan is full, with the kit's clock gates in test mode. Flops of the clock
 unit, the first stage of every synchronizer and the four pair reset
 registers, which have a reset pin that no scan flop of the kit has, are kept
-out of the chains (19 flops of the top).
+out of the chains (19 flops of the top, and 20 in release 1.2 with the
+pulse counter's third flop).
 The flow swaps flops for scan flops after the floorplan and stitches the
 chains by location after the first global placement.
 
@@ -650,10 +681,11 @@ shift, capture and shift sequence against every flop. Its worst edge toggles
 all 6,872 of the lane's flops, which is the case the bound assumes (L7).
 
 The shift simulation of the whole block (``make scan-sim-top``) does the same
-through all 40 chains of the routed top and its eight lanes, and checks each
-test clock controller's two ``clk`` pulses in capture. On T7 with the L7
-lanes (``make signoff`` at 3e8b981) its worst ``scan_clk`` edge toggles
-13,746 of 59,154 flops, against a quarter of 14,788, on the rising edge that
+through all 40 chains of the routed top and its eight lanes, and checks the
+``clk`` pulses of each test clock controller in capture, two in release 1.1.
+``make eco-scan-sim-top`` runs it with three on the routed top of ECO 1. On
+T7 with the L7 lanes (``make signoff`` at 3e8b981) its worst ``scan_clk``
+edge toggles 13,746 of 59,154 flops, against a quarter of 14,788, on the rising edge that
 shifts lanes 2 and 3. The flop count includes the 19 flops off the chains, which the bound
 above leaves out.
 
@@ -1068,6 +1100,12 @@ top's from its sign-off run on T13 in the release run of 1.0, ``make
 signoff`` on a clean checkout of 8fa9a85. L9's layout is L7's, and T16
 keeps T13's placement and routing.
 
+Release 1.2 changes only the top's clock unit. The final stage of ECO 1
+reads the top's setup at SS as +19.4 ps in func, +16.3 ps in capture and
++211.3 ps in shift, against +17.7 ps, +14.6 ps and +211.3 ps in the same
+reports of T16, and hold is T16's, +39.0 ps at SS and +13.3 ps at FF.
+Sign-off's figures of release 1.2 are in the run record ``eco1``.
+
 .. list-table::
    :header-rows: 1
 
@@ -1149,7 +1187,8 @@ credit only with its next group's data, the stretched AXI reset, and the
 scan phase counter's cleared start. With the stretched AXI reset the AXI
 outputs are known and low from the first cycle after a reset of both
 domains (section Resets). The sixth case, the single capture pulse of the AXI
-flops, stays open.
+flops, stayed open through release 1.1. ECO 1 closes it in release 1.2
+(section Modes).
 
 Two later changes are also part of it. The protocol models added the pickup
 rule, the pending early commit and the release with no register stage. The

@@ -280,6 +280,17 @@ the paths or report lines, the diagnosis and the fix.
      - 0
      - 4,337 um2 (33,588 cells)
      - ``top-fourth-pass``, ``release-1.1``
+   * - ECO1
+     - top, f564c9e: 9947c95 with ``eco/rtl.patch``, on T16's final database
+     - 15 cells added, 11 swept, 27 nets routed with the rest held, fill,
+       GDS, whole sign-off: SIGNOFF OPEN (placement)
+     - +12.7 (flat +10.0)
+     - 0
+     - +13.3 (flat +8.0)
+     - not run (27 nets)
+     - 0
+     - 4,338 um2 (33,592 cells)
+     - ``eco1``
 
 The figures of L1 to L4 come from the stage reports of ``make lane-place``,
 ``make lane-cts`` and ``make lane-final``, and from the sign-off runs that
@@ -299,5 +310,7 @@ and overflow of T8 to T12 were not kept. L8, T14, T15 and T13b come from
 ``make top-final`` and ``make flat-timing`` in one build folder, on the
 same reports. L9 and T16 come from ``make signoff`` on a clean checkout, and
 their setup and hold are sign-off's; T16 was first built the same way in the
-working build, with equal final DEFs.
+working build, with equal final DEFs. ECO1 comes from ``make signoff`` on a
+clean checkout, which builds L9 and T16 and then ECO 1 on T16, and its setup
+and hold are sign-off's.
 ``signoff.csv`` holds the recorded figures of the sign-off runs.
