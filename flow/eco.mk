@@ -113,3 +113,39 @@ After a load the AXI flops take the first and the third, one AXI period apart.
 .PHONY: eco-views
 eco-views: eco
 	CAPTURE_NOTE="$(ECO_SCAN_NOTE)" $(MAKE) handoff BUILD=$(ECO)
+
+# IR reports of release 1.2, in build/eco1/handoff
+#
+# flow/handoff/ir.tcl takes a level's sign-off run from build/signoff/LEVEL,
+# wants the run named after the level, and reads each build/ file that the
+# run lists under the folder that it is given. The ECO's run is named
+# vrf_eco1 and lists build/eco1/vrf beside the release top's DEF, so its func
+# report is made over a view folder, build/eco1/irview, whose links name
+# every such file as the run does, with vrf_eco1 standing for the ECO's top.
+# The report's title then names vrf_eco1, and it has no "lane run" lines,
+# which the script writes for a level named vrf alone. The lane's func
+# report and both shift reports are made as make handoff-ir makes them, on
+# the ECO's build folder.
+ECO_IR_VIEW = $(ECO)/irview
+ECO_IR_CASES = $(ECO)/checks/handoff
+ECO_IR_INPUTS = SHIFT_IR=$(ECO)/checks/shift_ir HANDOFF_TARGET="make eco-handoff-ir"
+
+.PHONY: eco-handoff-ir
+eco-handoff-ir:
+	@test -s $(BUILD)/signoff/vrf_eco1/report.json || { echo "eco-handoff-ir: no sign-off run of vrf_eco1 in $(BUILD)/signoff"; exit 1; }
+	@test -s $(BUILD)/signoff/vrf_lane/report.json || { echo "eco-handoff-ir: no sign-off run of vrf_lane in $(BUILD)/signoff"; exit 1; }
+	@rm -rf $(ECO_IR_VIEW) && mkdir -p $(ECO_IR_VIEW) $(ECO_IR_CASES) $(ECO)/handoff/vrf_lane $(ECO)/handoff/vrf
+	@ln -s $(realpath $(ECO)) $(ECO_IR_VIEW)/eco1
+	@ln -s $(realpath $(ECO_TOP)) $(ECO_IR_VIEW)/vrf_eco1
+	@ln -s $(realpath $(TOP)) $(ECO_IR_VIEW)/vrf
+	@ln -s $(realpath $(LANE)) $(ECO_IR_VIEW)/vrf_lane
+	@bash tests/cases/eco_ir_other_level.sh $(ECO_IR_VIEW) $(BUILD)/signoff/vrf_eco1 $(ECO_IR_CASES)/eco_ir_other_level "$(TIMER)"
+	@status=0; for job in vrf_lane:func:$(ECO_IR_VIEW):vrf_lane:vrf_lane vrf_eco1:func:$(ECO_IR_VIEW):vrf_eco1:vrf \
+	    vrf_lane:shift:$(ECO):vrf_lane:vrf_lane vrf:shift:$(ECO):vrf_lane:vrf; do \
+	  set -- $$(echo $$job | tr : ' '); level=$$1; mode=$$2; folder=$$3; run=$$4; name=$$5; \
+	  report=$(ECO)/handoff/$$name/$${name}_ir_$$mode.rpt; rm -f $$report; \
+	  $(ECO_IR_INPUTS) BUILD=$$folder LEVEL=$$level MODE=$$mode SIGNOFF_DIR=$(BUILD)/signoff/$$run REPORT=$$report \
+	    $(TIMER) flow/handoff/ir.tcl > $(ECO_IR_CASES)/ir_$${name}_$$mode.log 2>&1 || \
+	    { status=1; rm -f $$report; grep -E '^(Error|\[ERROR)' $(ECO_IR_CASES)/ir_$${name}_$$mode.log | head -5; }; \
+	  grep '^HANDOFF-IR' $(ECO_IR_CASES)/ir_$${name}_$$mode.log; \
+	done; exit $$status

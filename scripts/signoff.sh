@@ -20,7 +20,7 @@ logs="$build/signoff/logs"
 eco="$build/eco1"
 
 checks="x-check eco-x-check vt-check scan-map scan-sim-lane eco-scan-sim-top eco-capture-sim eco-clock-eq eco-bench \
-flat-timing floorplan-check placement-check shift-ir lane-ir-estimate handoff-ir"
+flat-timing floorplan-check placement-check shift-ir lane-ir-estimate eco-handoff-ir"
 signoff_steps="signoff-vrf_lane signoff-vrf signoff-vrf_eco1"
 release_steps="release-vrf_lane release-vrf_eco1"
 all_steps="build $signoff_steps $release_steps $checks"
@@ -178,11 +178,9 @@ step build make all BUILD="$build" THREADS="$threads"
 run_threads=$(( threads / 2 > 1 ? threads / 2 : 1 ))
 start_step signoff-vrf_lane signoff_step vrf_lane whole
 
-# The own checks read the ECO's block, and the hand-off IR reports its
-# sign-off runs, through the ECO's build folder.
-mkdir -p "$eco/signoff"
-ln -sfn "$(realpath -m "$build/signoff/vrf_lane")" "$eco/signoff/vrf_lane"
-ln -sfn "$(realpath -m "$build/signoff/vrf_eco1")" "$eco/signoff/vrf"
+# The own checks read the ECO's block through the ECO's build folder, and
+# make eco-handoff-ir reads the sign-off runs of the lane and the ECO from
+# build/signoff.
 
 run_threads=$(( threads / 4 > 1 ? threads / 4 : 1 ))
 for target in eco-scan-sim-top eco-capture-sim; do
@@ -207,7 +205,7 @@ step eco-bench check_step eco-bench
 finish_steps signoff-vrf
 start_step release-vrf_eco1 signoff_step vrf_eco1 release
 finish_steps eco-scan-sim-top eco-capture-sim scan-sim-lane shift-ir signoff-vrf_eco1
-step handoff-ir check_step handoff-ir
+step eco-handoff-ir check_step eco-handoff-ir
 finish_steps $release_steps
 
 echo

@@ -1,0 +1,27 @@
+#!/usr/bin/env bash
+# The ECO's sign-off result renamed to the release top's, as a run of signoff/vrf.toml would give:
+# the ECO's hand-off IR report must refuse it and write nothing.
+# Arguments: the view folder that make eco-handoff-ir lays out, the ECO's sign-off run, work folder, the timing command.
+set -euo pipefail
+view="$1"
+run="$2"
+work="$3"
+timer="$4"
+rm -rf "$work"
+mkdir -p "$work/run"
+sed 's/"name": *"vrf_eco1"/"name": "vrf"/' "$run/report.json" > "$work/run/report.json"
+if cmp -s "$run/report.json" "$work/run/report.json"; then
+  echo "the ECO's sign-off result in $run does not name vrf_eco1"
+  exit 1
+fi
+if LEVEL=vrf_eco1 MODE=func BUILD="$view" SIGNOFF_DIR="$work/run" REPORT="$work/report.rpt" \
+  $timer flow/handoff/ir.tcl > "$work/other_level.log" 2>&1; then
+  echo "the ECO's hand-off IR wrote a report from a sign-off run of the release top"
+  exit 1
+fi
+grep -q "is a run of vrf, not of vrf_eco1" "$work/other_level.log" || { echo "the ECO's hand-off IR failed, but not on the run's level"; tail -3 "$work/other_level.log"; exit 1; }
+if [ -e "$work/report.rpt" ]; then
+  echo "the ECO's hand-off IR left a report behind"
+  exit 1
+fi
+echo "the ECO's hand-off IR refuses a sign-off run of the release top"
