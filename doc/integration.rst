@@ -287,8 +287,10 @@ routed databases into ``build/handoff/vrf_lane/`` and ``build/handoff/vrf/``.
 Each SDC is written by the timer from the mode's constraints on the final
 netlist, so it reads without the project's constraint files. The IR reports
 take the power and drop figures of the sign-off runs and of ``make
-shift-ir``, so ``make signoff`` writes them last (``make handoff-ir``). No IR
-report is written from figures that were taken on another layout.
+shift-ir``, so ``make signoff`` writes them last (``make handoff-ir``; for
+release 1.2, ``make eco-handoff-ir`` into ``build/eco1/handoff/``, whose top
+report is titled ``vrf_eco1``, after the ECO's sign-off run). No IR report is
+written from figures that were taken on another layout.
 
 Each report begins with lines that name the script or sign-off run that made
 it, the layout files with their md5, the commit and the date. In the names

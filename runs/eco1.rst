@@ -58,56 +58,51 @@ simulation.
 The release run
 ---------------
 
-``make signoff THREADS=12`` ran on a clean clone of f564c9e with an empty
-build folder. The build step (56 min) made the lane's final DEF of L9
+``make signoff THREADS=12`` ran on a clean clone of 42ee01a with an empty
+build folder, from 22:38 to 02:36 UTC (238 min), and ended with 18 steps
+passed, 3 open on 'tool:' rows alone and none failed. The design files are
+those of f564c9e; the commits since then changed only
+``scripts/signoff.sh``, the ECO's make include and the documents. The build
+step (37 min) made the lane's final DEF of L9
 (b648f988fe458104cebe58f50962a5df), the top's of T16
 (f4cbba6e2f87a75c149699f7dea7b2e4), both equal to release 1.1's, and the
 ECO's (7b9f9333d31eec6767fbef19bae7cf15), equal to that of the build in
-which the ECO was made. It then ran the sign-off command and the own checks
-in two rounds side by side, and ended after 108 min with 15 steps passed and
-6 failed:
-
-* The ECO's ``--release`` run was stopped by the kernel for want of memory,
-  with three runs of the top, the lane's release run and three simulations
-  side by side (48 GB). The ECO's whole run was stopped the same way when
-  its release run was started again beside it. To spare the rest, the
-  release top's whole run and the lane's release run were stopped by hand.
-  The hand-off IR reports, which read the ECO's whole run, then failed too.
-  The release top's whole run was started again once and stopped again for
-  memory, so that the ECO's runs could end; T16's layout is release 1.1's,
-  md5 for md5, and release 1.1's whole run of it stands.
-* ``make eco-capture-sim`` failed at once: it and ``make eco-scan-sim-top``
-  started together, and both wrote the stamp of the ECO's sources under the
-  same temporary name, so one ``mv`` found the file gone.
-
-Each of these ran again, alone or two side by side, on the same build folder
-with the same commit. ``scripts/signoff.sh`` and ``flow/eco.mk`` were fixed
-afterwards (521c1b4): a stamp is written under a name of the process's own,
-and the ECO's release run waits for the release top's whole run.
+which the ECO was made. The sign-off runs and the own checks then went in
+two rounds side by side, with at most two runs of a top at once. The
+memory in use peaked at 46.0 GB, with 2.3 GB still available, 11 min into
+the second round (logged every 30 s), and no process was stopped.
 
 ===============================================  ===============================  ========
-Run                                              Verdict                          Minutes
+Step                                             Result                           Minutes
 ===============================================  ===============================  ========
-Build: L9, T16, ECO 1, views of 1.1 and 1.2      pass                             56
-Lane, whole run                                  SIGNOFF PASS                     25
-Own checks, 15, on ECO 1's block                 14 pass (``eco-capture-sim``     up to 36
-                                                 on its second run, 19 min);
-                                                 hand-off IR fails, see below
-Lane, ``--release`` (second run)                 SIGNOFF PASS                     45
-ECO 1, whole run (second run)                    SIGNOFF OPEN, placement alone    66
-ECO 1, ``--release`` (second run)                SIGNOFF FAIL, placement alone    89
-Release top T16, whole run                       stopped for memory, twice        none
+Build: L9, T16, ECO 1, views of 1.1 and 1.2      pass                             37
+Lane, whole run                                  SIGNOFF PASS, 29 checks          16
+Own checks, 14, on ECO 1's block                 pass, every one                  up to 24
+Lane, ``--release``                              SIGNOFF PASS                     30
+Release top T16, whole run                       SIGNOFF OPEN, placement alone    90
+ECO 1, whole run                                 SIGNOFF OPEN, placement alone    90
+ECO 1, ``--release``                             SIGNOFF FAIL, placement alone    94
+Hand-off IR reports of release 1.2               pass                             under 1
 ===============================================  ===============================  ========
 
 The own checks ran with ``BUILD=build/eco1``: x-check, eco-x-check,
 vt-check, scan-map, eco-clock-eq, floorplan-check, placement-check,
 lane-ir-estimate, flat-timing, eco-bench, eco-scan-sim-top,
-eco-capture-sim, scan-sim-lane and shift-ir. The hand-off IR reports
-(handoff-ir) failed again after the ECO's whole run: ``flow/handoff/ir.tcl``
-takes only a run named after its level (``vrf``, not ``vrf_eco1``) and maps
-the run's layout to the main build folder, and the flow's scripts are frozen
-for this release. So release 1.2 has no hand-off IR reports; its drop is in
-the sign-off runs below and in ``make shift-ir``.
+eco-capture-sim, scan-sim-lane and shift-ir. ``make signoff`` counts a run
+that is open, or at a release fails, on its level's 'tool:' rows alone as
+OPEN, not as a failed step; only SIGNOFF PASS is signed off.
+
+The hand-off IR reports of release 1.2 come from ``make eco-handoff-ir``.
+The hand-off's IR script, ``flow/handoff/ir.tcl``, is frozen with the flow
+and takes a sign-off run only when it is named after the level that it is
+given, reading each ``build/`` file that the run lists under the build
+folder that it is given. The new target gives it the ECO's run with the
+level ``vrf_eco1`` over a folder of links (``build/eco1/irview``) that names
+those files as the run does, and first sees it refuse the ECO's run renamed
+to ``vrf``. The top's func report is therefore titled ``vrf_eco1``, and it
+lacks the lane-run lines that the script writes for a level named ``vrf``
+alone; the lane's own func report gives them. The shift reports are made on
+the ECO's build folder as before.
 
 Verdict lines of the ECO's runs::
 
@@ -128,11 +123,45 @@ Verdict lines of the ECO's runs::
     SIGNOFF FAIL vrf_eco1 (not signed off): 30 passed; failed: placement; not
       applicable: antenna, rebuilt, faults
 
-The lane's runs ended in SIGNOFF PASS (29 passed), its ``--release`` run with
-90% of all mutants and 100% of the control mutants caught by the block's
-bench, as in release 1.1. Shift IR on the ECO's block: 0.842% on VDD and
-0.773% on VSS in slot 3 (release 1.1: 0.841% and 0.773%). The shift
-simulation's worst edge toggles 13,746 of 59,155 flops (quarter 14,788).
+T16's whole run: SIGNOFF OPEN vrf (not signed off), 29 passed, open:
+placement. The lane's runs ended in SIGNOFF PASS (29 passed), its
+``--release`` run with 90% of all mutants and 100% of the control mutants
+caught by the block's bench, as in release 1.1. Shift IR on the ECO's block:
+0.842% on VDD and 0.773% on VSS in slot 3 (release 1.1: 0.841% and
+0.773%). The shift simulation's worst edge toggles 13,746 of 59,155 flops
+(quarter 14,788).
+
+The placement item was also tried again alone on signoff 1.6d, on T16 and on
+the ECO (``signoff run --only placement``): both stopped with the same line,
+as record ``top-placement-check`` gives.
+
+The first release run
+~~~~~~~~~~~~~~~~~~~~~
+
+A first ``make signoff THREADS=12``, on a clean clone of f564c9e, ended
+after 108 min with 15 steps passed and 6 failed. Its figures were those
+above, to the last digit, where it gave them:
+
+* The ECO's ``--release`` run was stopped by the kernel for want of memory,
+  with three runs of the top, the lane's release run and three simulations
+  side by side (48 GB). The ECO's whole run was stopped the same way when
+  its release run was started again beside it. To spare the rest, the
+  release top's whole run and the lane's release run were stopped by hand.
+  The release top's whole run was started again once and stopped again for
+  memory, so that the ECO's runs could end.
+* ``make eco-capture-sim`` failed at once: it and ``make eco-scan-sim-top``
+  started together, and both wrote the stamp of the ECO's sources under the
+  same temporary name, so one ``mv`` found the file gone.
+* The hand-off IR reports (``make handoff-ir`` on the ECO's build folder)
+  failed: the frozen script refused the ECO's run, named ``vrf_eco1``, and
+  looked for its layout under ``build/eco1/eco1``.
+
+Each of the others ran again on the same build folder and passed or ended
+as above: ECO 1's whole run OPEN (66 min) and ``--release`` FAIL on
+placement alone (89 min), the lane's ``--release`` PASS (45 min) and the
+capture simulation (19 min). Afterwards each stamp was written under a name
+of its own process, the ECO's release run made to wait for the release top's
+whole run (521c1b4), and ``make eco-handoff-ir`` added (42ee01a).
 
 What changed in the layout
 --------------------------
@@ -173,8 +202,9 @@ cells added, none moved or resized, and at most 34 nets rerouted.
 Timing before and after
 -----------------------
 
-The release run measured ECO 1 with the L9 lanes. Against T16 (release 1.1
-run), in ps:
+The release run measured ECO 1 with the L9 lanes. Against T16, in ps: T16's
+sign-off figures come from its whole run in the same release run, and equal
+those of the release 1.1 run; its flat figures come from the release 1.1 run.
 
 ==========================================  ==============  ==============
 Figure                                      T16             ECO 1

@@ -39,3 +39,13 @@ ran clean once a row stood at every level over the lanes and no placement
 blockage was left. Rows added only so that the checker runs would be cells'
 sites over the lanes that nothing may use, so the row stays open as a
 'tool:' row in ``signoff/pending``.
+
+Retried at release 1.2
+----------------------
+
+The item was tried again on signoff 1.6d with ``signoff run --only
+placement`` on T16's final database (``signoff/vrf.toml``) and on the ECO's
+(``signoff/vrf_eco1.toml``), each with a folder of its own. Both stopped
+with the same line, 775 against 161, and the other three placement items,
+placed, inside and taps, passed on both. The rows stay open as 'tool:'
+rows.
