@@ -144,7 +144,10 @@ Scan
 ----
 
 In functional use ``test_mode``, ``scan_en`` and ``scan_clk`` are held low.
-``test_mode`` is held high for the whole test. The block has 40 chains on
+``test_mode`` is held high for the whole test. Raising it while ``scan_en``
+is low gives every lane pair and the top three ``clk`` pulses, two to four
+cycles after the rise, and then stops their clocks. Raise ``test_mode`` at
+least 16 ``clk`` cycles before ``scan_en``. The block has 40 chains on
 16 pin pairs. ``scan_in[c]`` and ``scan_out[c]`` for ``c`` from 0 to 7 serve
 chain ``c`` of each of the four lane pairs in turn, and pins 8 to 15 serve the
 top's eight chains. A pair's chain ``c`` runs through chain ``c`` of its even

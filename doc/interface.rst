@@ -215,9 +215,10 @@ Commit
      - The oldest accepted instruction that has not committed commits.
 
 Instructions commit in order, at most one a cycle. A commit with no
-uncommitted instruction is ignored and sets ``ERROR.commit``. Committing an
-arithmetic or load instruction marks the physical register that its ``vd``
-mapped to before it as overwritten.
+uncommitted instruction is ignored and sets ``ERROR.commit``. A commit at
+the edge that accepts an instruction counts only the instructions accepted
+at earlier edges. Committing an arithmetic or load instruction marks the
+physical register that its ``vd`` mapped to before it as overwritten.
 
 A physical register is released when all of the following hold: its
 overwriting instruction has committed, its reader counter is zero, and its
@@ -379,8 +380,8 @@ after their bundle, and no two accesses of a cycle in one bank, a lane
 finishes two full-length operations (one on each pipe) every 16 cycles.
 This holds for operations that read up to three sources and depend on the
 operation just before them on the same pipe, with a functional-unit latency
-of up to 3 cycles. The chaining loop is about 13 cycles plus that latency,
-so at a latency of 4 such a chain takes 18 cycles a pair.
+of up to 4 cycles. The chaining loop of about ten cycles plus that latency
+fits in the 16 cycles between two passes of a pipe over one group.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -499,7 +500,10 @@ so a write reads only ``wstrb[0]`` and ``wdata[2:0]``. A write with
      - RO
      -
      - [6:0] free registers, [7] core in reset, [13:8] history entries in
-       use, [17:14] sequencer queue entries in use, [18] idle
+       use, [17:14] sequencer queue entries in use, [18] idle. Idle is high
+       when neither rename stage holds an instruction, the sequencer queue
+       and its streams are empty, and no register has a reader count or an
+       in-flight bit. Uncommitted instructions may remain.
    * - 0x010
      - ``ERROR``
      - RW1C
@@ -552,10 +556,13 @@ so a write reads only ``wstrb[0]`` and ``wdata[2:0]``. A write with
      - [5:0] physical register that architectural register ``i`` maps to
        in the rename table, ``i`` from 0 to 31.
 
-Counters, status and the map live in the core domain. They read their
-reset values during a core reset. An error event in the same cycle as a
-write of 1 to its ``ERROR`` bit leaves the bit set. A counter clear in the
-same cycle as an increment leaves the counter at zero.
+Counters, status, ``ERROR``, ``LOCKSTEP_LANES`` and the map live in the
+core domain. They read their reset values during a core reset. A write to
+``CONTROL`` or ``ERROR`` acts at one ``clk`` edge between its W handshake
+and its write response, and an event in those cycles may come before or
+after it. An error event in the same cycle as a write of 1 to its ``ERROR``
+bit leaves the bit set. A counter clear in the same cycle as an increment
+leaves the counter at zero.
 
 Lane partition ``vrf_lane``
 ---------------------------
@@ -587,7 +594,9 @@ back to it, each through one register per lane pair.
    * - ``cmd_valid``
      - in
      - 1
-     - A command: the element-group operations of one cycle.
+     - A command: the element-group operations of one cycle. A command
+       may hold no group, and it still takes a queue entry and returns its
+       credit.
    * - ``cmd_a_valid``, ``cmd_b_valid``
      - in
      - 1, 1
@@ -674,14 +683,14 @@ for each and spends one a command. ``sts_credit`` returns it.
 ``sts_`` output is registered. A register or group field reads zero while
 its valid bit is low (``sts_wb_preg`` and ``sts_wb_eg`` with
 ``sts_wb_valid``, ``sts_rd_preg`` with ``sts_rd_last``), so that lanes in
-lockstep report exactly alike. ``sts_error`` is high for one cycle for each
-writeback that the lane cannot take, within two cycles of its arrival.
+lockstep report exactly alike. ``sts_error`` is high for one cycle within
+two cycles of an edge that brought one or more writebacks that the lane
+cannot take.
 
 A command may read a group from the clock edge after the one at which that
 group's writeback arrived. Until the group is written to its bank, the lane
 serves such a read from the writeback buffer. The top sends such commands
 later, after the lane has reported the writeback on ``sts_wb_valid``, so
 the lane's own rule is the looser one. A lane that is given a writeback for
-a group that another entry still holds (two commands with the same
-destination and group, the second written back before the first has left
-its buffer) reports it on ``sts_error``.
+a group that another entry holds after its own writeback, while that entry
+waits for its bank, reports it on ``sts_error``.

@@ -263,6 +263,9 @@ that the lane reports the last read. For a masked arithmetic group the
 ``v0`` group goes through R6 in the same command when R6 is free. When both
 pipes need a mask in one cycle, or the load/store stream holds R6, the
 lockstep pipes wait. R6 serves pipe masks first, then the load/store stream.
+A pipe mask that meets the load/store stream goes ahead alone, in a command
+that carries no other group. The load/store stream therefore sends a group
+in every cycle in which the pipes send theirs.
 
 For each group, a masked load sends a mask bundle and then a load grant,
 which also reads the old ``vd`` when the load reads its old destination. A
@@ -398,11 +401,13 @@ writeback that comes late holds back no other group. The entry is freed when
 its write is granted. ``sts_wb_valid`` rises in the cycle after the
 writeback arrives.
 
-Three kinds of writeback cannot be taken: a tag that names no reserved
-entry, strobes low on an entry with no old value, and a group that another
-entry still holds. The lane reports each on ``sts_error``, which sets
-``ERROR.lane`` at the top. It has no assertion on them, so a testbench can
-drive them. A core reset
+A writeback whose tag names no reserved entry is ignored. Two other kinds
+are merged and written, and leave the group's contents undefined: strobes
+low on an entry with no old value, and a group that another entry holds
+after its own writeback, while that entry waits for its bank. The lane
+reports all three on ``sts_error``, which sets ``ERROR.lane`` at the top,
+and the last two on ``sts_wb_valid`` as well. It has no assertion on them,
+so a testbench can drive them. A core reset
 clears the lane's control state (valid bits, pointers and counters). Data
 storage is not reset.
 
