@@ -1,14 +1,19 @@
-# ECO 1 netlist patch on the routed top: the new cones go in beside the clock
-# unit, the old ones are swept, and nothing that stays is moved
+# ECO netlist patch on a routed database: the new cones go in beside what
+# they connect to, the old ones are swept, and nothing that stays is moved.
+# ECO_DIR, ECO_BASE and ECO_PREFIX name the ECO's folder, the database it
+# patches and the prefix of its new cells and nets (ECO 1 on the release top
+# unless given).
 
 source flow/common/asap7.tcl
 
 set build $::env(BUILD)
-set eco $build/eco1
+set eco [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "$build/eco1"}]
+set base [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "$build/vrf/final.odb"}]
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
 set reports $eco/reports/01_patch
 file mkdir $reports
 
-read_db $build/vrf/final.odb
+read_db $base
 source $eco/cones.tcl
 
 set db [ord::get_db]
@@ -43,6 +48,22 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# An endpoint's place: its cell's, or for an output port its pin's, or for a
+# new register its clock sibling's
+proc endpoint_centre {name} {
+  global block eco_new_registers
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    return [inst_centre $inst]
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [inst_centre [$block findInst [lindex [lindex $eco_new_registers 0] 2]]]
+}
+
 # A net and every copy of it behind buffers
 proc buffered_copies {net} {
   set found [list $net]
@@ -65,12 +86,7 @@ set sum_x 0
 set sum_y 0
 set count 0
 foreach endpoint $eco_endpoints {
-  lassign $endpoint name pin
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [lindex [lindex $eco_new_registers 0] 2]]
-  }
-  lassign [inst_centre $inst] x y
+  lassign [endpoint_centre [lindex $endpoint 0]] x y
   incr sum_x $x
   incr sum_y $y
   incr count
@@ -87,6 +103,17 @@ set changed_nets [dict create]
 proc touch {net} {
   global changed_nets
   dict set changed_nets [$net getName] 1
+}
+
+# Clock nets and gates are marked do-not-touch by the clock stage. The patch
+# lifts the mark where it connects and restores it at the end.
+set locked {}
+proc unlock {object} {
+  global locked
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend locked [list [expr {[string match *dbNet* $object] ? "net" : "inst"}] [$object getName]]
+  }
 }
 
 # Leaves
@@ -128,11 +155,7 @@ foreach leaf $eco_leaves {
   set sum_x 0
   set sum_y 0
   foreach user $users {
-    set inst [$block findInst $user]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [lindex [lindex $eco_new_registers 0] 2]]
-    }
-    lassign [inst_centre $inst] x y
+    lassign [endpoint_centre $user] x y
     incr sum_x $x
     incr sum_y $y
   }
@@ -176,7 +199,7 @@ foreach register $eco_new_registers {
   touch $clock
   foreach output $outputs {
     lassign $output pin new_net
-    set net [odb::dbNet_create $block eco1_[string trim $new_net _]]
+    set net [odb::dbNet_create $block ${prefix}_[string trim $new_net _]]
     [$inst findITerm $pin] connect $net
     dict set net_of $new_net $net
     touch $net
@@ -188,27 +211,43 @@ foreach register $eco_new_registers {
 #
 # Each endpoint keeps the buffers in front of it, from the repair stages, and
 # its first net behind them gets the new driver. Every load behind that net
-# must be an endpoint of the same new signal or a gate of the old cones.
+# must be an endpoint of the same new signal or a gate of the old cones. Where
+# the net also feeds other logic (an output port that only buffers a
+# register's output, say), the endpoint's branch is moved to a net of its own
+# for the new driver instead, and the old driver stays.
 set old_drivers {}
 set old_flavour [dict create]
 foreach endpoint $eco_endpoints {
   lassign $endpoint name pin new_net
-  set inst [$block findInst $name]
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block eco1_[string trim $new_net _]]
-    $iterm connect $net
+  if {$pin eq "<port>"} {
+    set toward [$block findBTerm $name]
+    set net [$toward getNet]
+  } else {
+    set inst [$block findInst $name]
+    set toward [$inst findITerm $pin]
+    set net [$toward getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block ${prefix}_[string trim $new_net _]]
+      $toward connect $net
+    }
   }
   while {[set driver [net_driver $net]] ne "" && [is_buffer [$driver getInst]]} {
-    set net [[[$driver getInst] findITerm A] getNet]
+    set toward [[$driver getInst] findITerm A]
+    set net [$toward getNet]
   }
   if {[dict exists $net_of $new_net]} {
-    if {[dict get $net_of $new_net] ne $net} {
-      error "patch: endpoints of $new_net sit behind different nets"
+    set taken [dict get $net_of $new_net]
+    if {$taken ne $net} {
+      unlock $net
+      $toward disconnect
+      $toward connect $taken
+      touch $net
+      touch $taken
+      puts "patch: $name takes $new_net from [$taken getName]"
     }
     continue
   }
+  set foreign ""
   foreach copy [buffered_copies $net] {
     foreach load [net_loads $copy] {
       set load_inst [$load getInst]
@@ -223,17 +262,68 @@ foreach endpoint $eco_endpoints {
           set ok 1
         }
       }
-      if {!$ok} { error "patch: $load_name/[[$load getMTerm] getName] reads [$net getName] but is no endpoint of $new_net" }
+      if {!$ok} {
+        set foreign "$load_name/[[$load getMTerm] getName]"
+      }
     }
+  }
+  if {$foreign eq "" && [set driver [net_driver $net]] ne ""} {
+    if {[[[$driver getInst] getMaster] isBlock] || [regexp {^(DFF|SDF|ICG)} [[[$driver getInst] getMaster] getName]]} {
+      set foreign "the new logic"
+    }
+  }
+  if {$foreign eq "" && [lsearch -exact [dict values $net_of] $net] >= 0} {
+    set foreign "the new logic"
+  }
+  if {$foreign ne ""} {
+    set split [odb::dbNet_create $block ${prefix}_split_[string trim $new_net _]]
+    unlock $net
+    $toward disconnect
+    $toward connect $split
+    touch $net
+    touch $split
+    dict set net_of $new_net $split
+    puts "patch: $name takes $new_net on a net of its own, since $foreign also reads [$net getName]"
+    continue
   }
   if {[set driver [net_driver $net]] ne ""} {
     regexp {_ASAP7_75t_(L|R|SL)$} [[[$driver getInst] getMaster] getName] -> flavour
     dict set old_flavour [$net getName] $flavour
     lappend old_drivers [$driver getInst]
+    unlock $net
+    unlock [$driver getInst]
     $driver disconnect
   }
   dict set net_of $new_net $net
   touch $net
+}
+
+# Substitutions
+#
+# An old net whose function the change extends (a reset with one more term,
+# say) keeps its buffers and every load, and its first net behind them gets
+# the new driver.
+if {![info exists eco_substitutions]} {
+  set eco_substitutions {}
+}
+foreach substitution $eco_substitutions {
+  lassign $substitution old_net new_net
+  set net [$block findNet $old_net]
+  if {$net eq "NULL"} { error "patch: no net $old_net to substitute in the database" }
+  while {[set driver [net_driver $net]] ne "" && [is_buffer [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[set driver [net_driver $net]] ne ""} {
+    regexp {_ASAP7_75t_(L|R|SL)$} [[[$driver getInst] getMaster] getName] -> flavour
+    dict set old_flavour [$net getName] $flavour
+    lappend old_drivers [$driver getInst]
+    unlock $net
+    unlock [$driver getInst]
+    $driver disconnect
+  }
+  dict set net_of $new_net $net
+  touch $net
+  puts "patch: [$net getName] takes the function of $new_net"
 }
 
 # New gates
@@ -243,13 +333,14 @@ foreach endpoint $eco_endpoints {
 # capture enable's AO32 was SLVT).
 foreach gate $eco_gates {
   lassign $gate name master connections
-  set inst [odb::dbInst_create $block [$db findMaster $master] eco1[string trimright $name _]]
+  set inst [odb::dbInst_create $block [$db findMaster $master] $prefix[string trimright $name _]]
   foreach connection $connections {
     lassign $connection pin new_net
     if {![dict exists $net_of $new_net]} {
-      dict set net_of $new_net [odb::dbNet_create $block eco1_[string trim $new_net _]]
+      dict set net_of $new_net [odb::dbNet_create $block ${prefix}_[string trim $new_net _]]
     }
     set net [dict get $net_of $new_net]
+    unlock $net
     [$inst findITerm $pin] connect $net
     touch $net
     if {[[$inst findITerm $pin] isOutputSignal] && [dict exists $old_flavour [$net getName]]} {
@@ -308,6 +399,7 @@ while {[llength $queue]} {
     if {[$iterm isInputSignal]} {
       lappend inputs $net
     }
+    unlock $net
     $iterm disconnect
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
       dict unset changed_nets [$net getName]
@@ -316,6 +408,7 @@ while {[llength $queue]} {
   }
   lappend removed [$inst getName]
   dict set gone $inst 1
+  unlock $inst
   odb::dbInst_destroy $inst
   foreach net $inputs {
     touch $net
@@ -376,49 +469,53 @@ foreach row [$block getRows] {
 }
 
 set removed_fillers {}
+# Rows within 20 um of the target are searched first, and wider bands only
+# where those have no room, as over a lane, which has no rows.
 proc take_fillers {inst target} {
   global filler_at rows removed_fillers dbu
   lassign $target tx ty
   set width [[$inst getMaster] getWidth]
   set best {}
   set best_cost -1
-  dict for {y fillers} $filler_at {
-    if {abs($y - $ty) > 20 * $dbu || ![dict exists $rows $y]} {
-      continue
-    }
-    set row [dict get $rows $y]
-    set site [[$row getSite] getWidth]
-    set origin [lindex [$row getOrigin] 0]
-    set sorted [lsort -integer -index 0 $fillers]
-    set run_start -1
-    set run_end -1
-    set runs {}
-    foreach filler $sorted {
-      lassign $filler x0 x1
-      if {$x0 == $run_end} {
-        set run_end $x1
-      } else {
-        if {$run_start >= 0} { lappend runs [list $run_start $run_end] }
-        set run_start $x0
-        set run_end $x1
-      }
-    }
-    if {$run_start >= 0} { lappend runs [list $run_start $run_end] }
-    foreach run $runs {
-      lassign $run x0 x1
-      if {$x1 - $x0 < $width} {
+  for {set reach 20} {$best eq "" && $reach <= 640} {set reach [expr {$reach * 2}]} {
+    dict for {y fillers} $filler_at {
+      if {abs($y - $ty) > $reach * $dbu || ![dict exists $rows $y]} {
         continue
       }
-      set x [expr {max($x0, min($x1 - $width, $tx - $width / 2))}]
-      set x [expr {$origin + (($x - $origin) / $site) * $site}]
-      if {$x < $x0} { incr x $site }
-      if {$x + $width > $x1} {
-        continue
+      set row [dict get $rows $y]
+      set site [[$row getSite] getWidth]
+      set origin [lindex [$row getOrigin] 0]
+      set sorted [lsort -integer -index 0 $fillers]
+      set run_start -1
+      set run_end -1
+      set runs {}
+      foreach filler $sorted {
+        lassign $filler x0 x1
+        if {$x0 == $run_end} {
+          set run_end $x1
+        } else {
+          if {$run_start >= 0} { lappend runs [list $run_start $run_end] }
+          set run_start $x0
+          set run_end $x1
+        }
       }
-      set cost [expr {abs($x + $width / 2 - $tx) + abs($y - $ty)}]
-      if {$best_cost < 0 || $cost < $best_cost} {
-        set best [list $x $y]
-        set best_cost $cost
+      if {$run_start >= 0} { lappend runs [list $run_start $run_end] }
+      foreach run $runs {
+        lassign $run x0 x1
+        if {$x1 - $x0 < $width} {
+          continue
+        }
+        set x [expr {max($x0, min($x1 - $width, $tx - $width / 2))}]
+        set x [expr {$origin + (($x - $origin) / $site) * $site}]
+        if {$x < $x0} { incr x $site }
+        if {$x + $width > $x1} {
+          continue
+        }
+        set cost [expr {abs($x + $width / 2 - $tx) + abs($y - $ty)}]
+        if {$best_cost < 0 || $cost < $best_cost} {
+          set best [list $x $y]
+          set best_cost $cost
+        }
       }
     }
   }
@@ -495,6 +592,14 @@ foreach name [lsort $removed_fillers] {
 close $file
 puts "patch: [llength $added] cells added, [llength $removed] gates swept, [llength $removed_fillers] fillers removed,\
   [dict size $changed_nets] nets to route"
+
+foreach object $locked {
+  lassign $object kind name
+  set found [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]
+  if {$found ne "NULL"} {
+    $found setDoNotTouch 1
+  }
+}
 
 write_db $eco/01_patch.odb
 write_def $eco/01_patch.def

@@ -1,5 +1,9 @@
-# ECO 1 final database: the spliced wires, fill, supplies, and the top's
-# netlist, parasitics and timing as the release's final stage writes them
+# ECO final database of the top: the spliced wires, fill, supplies, and the
+# top's netlist, parasitics and timing as the release's final stage writes
+# them. ECO_DIR, ECO_TOP, ECO_LANE and ECO_SDC name the ECO's folder, where
+# the top's final files go, the lane whose views it reads and the folder of
+# the top's constraints (ECO 1's, in its own folder, over the release lane,
+# with the project's constraints unless given).
 
 source flow/common/asap7.tcl
 source flow/common/timing.tcl
@@ -10,9 +14,10 @@ source flow/common/trunk.tcl
 source flow/top/balance.tcl
 
 set build $::env(BUILD)
-set eco $build/eco1
-set top $eco/vrf
-set lane_views $build/vrf_lane
+set eco [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "$build/eco1"}]
+set top [expr {[info exists ::env(ECO_TOP)] ? $::env(ECO_TOP) : "$eco/vrf"}]
+set lane_views [expr {[info exists ::env(ECO_LANE)] ? $::env(ECO_LANE) : "$build/vrf_lane"}]
+set sdc_dir [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "constraints/vrf"}]
 set reports $top/reports/10_final
 file mkdir $reports
 
@@ -60,7 +65,7 @@ lappend fast $lane_views/vrf_lane_FF.lib
 set corners [dict create slow $slow fast $fast]
 set modes {func shift capture}
 set ::clock_tree_built 1
-read_mode_corners constraints/vrf $modes $corners
+read_mode_corners $sdc_dir $modes $corners
 set scenes {}
 foreach mode $modes {
   foreach corner [dict keys $corners] {
@@ -69,7 +74,7 @@ foreach mode $modes {
 }
 extract_routed $top/final.def $top/final.spef $lane_views/vrf_lane.lef
 read_spef $top/final.spef
-reread_modes constraints/vrf $modes
+reread_modes $sdc_dir $modes
 report_scenes $scenes $reports
 report_clock_tree clk {func_slow func_fast} $reports/tree.rpt
 report_balance $reports/balance.rpt $lane_views/reports/11_final/tree.rpt {func_slow func_fast capture_slow capture_fast}

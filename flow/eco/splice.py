@@ -6,7 +6,8 @@ usage: splice.py PATCHED_DEF ROUTED_DEF NETS_FILE OUT_DEF
 Each net named in NETS_FILE takes its whole entry from ROUTED_DEF, where it
 was routed with every other net held as special wires. Every other line of
 PATCHED_DEF is kept as it is. A named net that is missing from either file,
-or that the router left without wires, stops the splice.
+or that the router left without wires though it joins two pins or more,
+stops the splice.
 """
 
 import sys
@@ -44,7 +45,8 @@ def main():
     for name in sorted(wanted):
         if name not in routed_entries:
             raise SystemExit(f"splice: {name} is not in {routed}")
-        if not any("ROUTED" in line for line in routed_entries[name]):
+        pins = sum(line.count("( ") for line in routed_entries[name])
+        if pins > 1 and not any("ROUTED" in line for line in routed_entries[name]):
             raise SystemExit(f"splice: {name} has no wires in {routed}")
 
     replaced = set()
