@@ -23,7 +23,9 @@ include flow/top.mk
 include flow/handoff.mk
 include tools/eco.mk
 include flow/eco.mk
+include flow/eco2.mk
 include scripts/eco_bench.mk
+include scripts/eco2_bench.mk
 include scripts/checks.mk
 include scripts/scan_sim.mk
 include scripts/eco_checks.mk

@@ -108,18 +108,34 @@ close $report
 #
 # Each opnd_ and wb_ port stands right above the lane pin that it reaches, on
 # the same layer, so its buffer in the band sits on a straight vertical wire.
-# The lane orders its pins by pipe and bit, and the ports follow.
+# The lane orders its pins by pipe and bit, and the ports follow. A port may
+# reach its lane pin through one gate (a valid gated with a reset).
 set die_top [um [[$block getDieArea] yMax]]
 set north_pins {}
+proc lane_pin_on {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  return ""
+}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![string match opnd_* $name] && ![string match wb_* $name]} {
     continue
   }
-  set lane_pin ""
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set lane_pin $iterm
+  set lane_pin [lane_pin_on [$bterm getNet]]
+  if {$lane_pin eq ""} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [set found [lane_pin_on [$input getNet]]] ne ""} {
+          set lane_pin $found
+        }
+      }
     }
   }
   if {$lane_pin eq ""} {
