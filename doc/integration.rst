@@ -127,9 +127,14 @@ transfer while the logic behind it is in reset. During a core reset,
 ``disp_ready`` and every ``opnd_*valid`` are low, and ``disp_valid``,
 ``commit_valid``, ``wb_valid`` and ``fu_credit`` are ignored. During an AXI
 reset, the slave's ready and valid outputs are low and a transaction in
-progress is dropped. After ``rst_n`` rises, ``disp_ready`` rises within 8
-cycles. The AXI slave accepts requests from eight ``clk`` cycles after
-the synchronized ``axi_rst_n`` is high and the divider runs.
+progress is dropped. These outputs go low as soon as the pin falls, through
+gates that the pin drives, so the edge that ends the cycle of the fall
+already sees them low, as far as the path from the pin allows. That path is
+held within two ``clk`` periods, less the output's budget, so a fall two
+periods before an edge always takes effect there. After ``rst_n`` rises,
+``disp_ready`` rises within 8 cycles. The AXI slave accepts requests from
+eight ``clk`` cycles after the synchronized ``axi_rst_n`` is high and the
+divider runs.
 
 After a reset of both domains, the slave's ready and valid outputs are low
 from the first cycle, because ``axi_clk`` follows every ``clk`` edge while
@@ -195,9 +200,11 @@ Keep ``scan_en`` low for at least 16 ``clk`` cycles, then raise it to
 unload. The pulse counter needs four ``clk`` cycles once the fall has passed
 the synchronizer of ``scan_en``, so 16 leave ample room. Hold the functional
 inputs steady through capture. A capture with no shift before it, in
-mid-traffic with ``scan_clk`` held low, leaves the AXI divider in its
-functional phase, and the AXI flops then take one or two of the pulses as
-``axi_phase`` gives them. Release 1.1 gave every domain two pulses and the
+mid-traffic with ``scan_clk`` held low, is a pause of three cycles for the
+whole block too: raising ``scan_en`` gives the top no edge, even before the
+first shift since power-up, and the top and every pair take the three
+pulses. It leaves the AXI divider in its functional phase, and the AXI flops
+then take one or two of the pulses as ``axi_phase`` gives them. Release 1.1 gave every domain two pulses and the
 AXI flops one, so it tested the AXI flops for stuck-at faults only.
 
 The capture simulation (``make eco-capture-sim``) checks these pulse counts

@@ -93,7 +93,12 @@ sampled and launched on its rising edges, which are the rising edges of
 Resets
 ~~~~~~
 
-A reset of one domain alone leaves the other domain working.
+A reset of one domain alone leaves the other domain working. The outputs
+that the table names low go low as soon as the pin falls, so the edge that
+ends the cycle of the fall sees them low and completes no transfer, as far
+as the path from the pin allows. That path is held within two ``clk``
+periods, less the output's budget, so a fall two periods before an edge
+always takes effect there.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +316,8 @@ Operand outputs have no ready. Each receiver instead grants credits:
 
 Every credit counter is zero after reset. The block issues a pipe A group
 only while it holds a pipe A credit, and spends one credit for it. The
-mask bundle of a masked pipe A group costs no further credit. Pipe B is
+mask bundle of a masked pipe A group costs no further credit, and it
+leaves only while a pipe A credit is held, as its group must. Pipe B is
 alike. Every R6 bundle of kind 2, 3 or 4 spends one load/store credit.
 For a load, the load unit grants a credit only when it holds the data of
 its next group, so a writeback buffer entry of W2 is held only for a few
@@ -408,8 +414,11 @@ Where requests meet
      - Both are written, in either order.
    * - A read of a group still in a writeback buffer
      - Served from the buffer.
-   * - A writeback for a group that a buffer still holds for the bank
-     - Cannot occur under the protocol. The lane sets its error status.
+   * - A writeback for a group that another entry holds after its own
+       writeback
+     - The older entry is dropped and never written to its bank. Two such
+       writebacks merging in one cycle set the lane's error status; they
+       cannot occur under the protocol.
    * - A writeback whose tag names no reserved entry
      - Ignored. Sets ``ERROR.lane``.
    * - Lanes report differently in one cycle
@@ -586,7 +595,9 @@ back to it, each through one register per lane pair.
    * - ``rst_n``
      - in
      - 1
-     - Synchronous reset, active low, registered in the top.
+     - Synchronous reset, active low, registered in the top. The lane's
+       ``opnd_*valid`` are not gated with it: the top gates them with the
+       ``rst_n`` pin.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 8, 8
@@ -674,8 +685,8 @@ back to it, each through one register per lane pair.
      - out
      - 1
      - The lane met a writeback it could not take: a tag with no reserved
-       entry, strobes low with no old value, or a group that a buffer still
-       holds.
+       entry, strobes low with no old value, or two writebacks of one group
+       merging in one cycle.
 
 The lane's command queue holds 8 commands. The sequencer holds one credit
 for each and spends one a command. ``sts_credit`` returns it.
@@ -691,6 +702,8 @@ A command may read a group from the clock edge after the one at which that
 group's writeback arrived. Until the group is written to its bank, the lane
 serves such a read from the writeback buffer. The top sends such commands
 later, after the lane has reported the writeback on ``sts_wb_valid``, so
-the lane's own rule is the looser one. A lane that is given a writeback for
-a group that another entry holds after its own writeback, while that entry
-waits for its bank, reports it on ``sts_error``.
+the lane's own rule is the looser one. A writeback for a group that another
+entry holds after its own writeback drops that entry, which is never
+written to its bank (the specification, section Ordering and chaining). Two
+writebacks of one group that merge in the same cycle are reported on
+``sts_error``.

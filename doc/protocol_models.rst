@@ -177,14 +177,14 @@ Reads of an operand must stay in order
    last-read report would let the register be released and rewritten while
    the earlier read is still outstanding.
 
-The drain bound rests on timing
-   Without timing, a buffered write can still wait for its bank while its
-   register is released, reallocated and written again, so two entries hold
-   one group. The message model takes the plan's timing argument as an
-   assumption (a buffered write reaches its bank before the next write of
-   its group arrives). The lane reports a breach on ``sts_error``, which
-   sets ``ERROR.lane``, and the testbench requires that bit clear at the end
-   of every run.
+A buffered write needs no drain bound
+   A buffered write can still wait for its bank while its register is
+   released, reallocated and written again, and no bound on that wait holds
+   for all traffic. The message model takes as an assumption that a
+   buffered write is gone from the buffers before the next write of its
+   group merges. The lane makes it true by construction: that merge drops
+   the older entry (decision 9). The testbench requires ``ERROR.lane``
+   clear at the end of every run.
 
 Decisions
 ---------
@@ -243,13 +243,15 @@ that ends it.
    follows every read of it.
 8. The in-flight bit clears when the lanes accept the writeback, before the
    bank write, so the chaining bypass is required and not an optimization.
-9. A buffered write must reach its bank before another write of the same
-   register and group can arrive. The path from a writeback's acceptance
-   through its report, the release, a new allocation, rename, the queue,
-   the lane and a functional unit to the next writeback of that register
-   is far longer than the ten cycles that rotating priority allows for the
-   bank write. The lane reports a breach on ``sts_error``, which sets
-   ``ERROR.lane``.
+9. A buffered write must never reach its bank after a later write of the
+   same register and group. A later writeback of a group can exist only
+   after the register's release, which follows the acceptance of every
+   writeback of the value before and its last read, so the older entry's
+   data is dead by then. The merge of the later writeback drops any other
+   entry that holds the group after its own writeback, at the edge at which
+   it writes its own entry. Two merges of one group in the same cycle
+   cannot be ordered, and the lane reports them on ``sts_error``, which
+   sets ``ERROR.lane``.
 
 With these rules a register becomes allocatable two cycles after its last
 reader or writer report reaches the register state, three cycles after a
@@ -279,7 +281,7 @@ with the full traces are in ``build/model``.
      - In-order reads (decision 7)
      - Release while a reader remains
    * - ``DRAIN_BOUND``
-     - The drain bound (decision 9)
+     - Drop of the older entry (decision 9)
      - Writeback for a group that a buffer still holds
    * - ``RENAME_BYPASS``
      - Stage 2 bypass (decision 1)
@@ -392,5 +394,6 @@ What the models leave out
   place of a pointer per read port, and no bank arbitration, collectors or
   strobe merge. The pipeline model sees the lanes only as reports, at most
   one a cycle, any number of cycles after the group was sent.
-* Timing of the drain bound, which the message model assumes (decision 9).
+* The drop of an older buffered entry, which the message model assumes
+  (decision 9). The lane bench drives it in its late-write case.
 * Resets, the CSRs and the AXI4-Lite slave.

@@ -303,11 +303,22 @@ program order.
 A read can reach the lane while the group it wants still sits in a writeback
 buffer. The chaining bypass then gives the read the buffered data as the
 entry is written to its bank, so the read needs no bank access of its own.
-Every buffered write reaches its bank within ten cycles, because rotating
-priority grants each of a bank's ten requesters in turn, and the shortest
-path from a release to a new write of the same register is longer than that.
-A writeback that arrives for a group that a buffer still holds is reported on
-``sts_error``, which sets ``ERROR.lane``.
+
+A buffered write has no short bound on its wait. Only the oldest merged
+entry of a write port asks for its bank, so an entry behind others of a busy
+bank waits for their grants as well, often far longer than ten cycles.
+Register reuse rests on the merge instead. A register is
+reused only after its release, and the release follows the acceptance of
+every writeback of its previous value and the last read of it. So when a
+writeback merges, any other entry that holds its group after its own
+writeback holds a value that nothing can read any more. The merge drops
+that entry at the same edge at which it writes its own, and the dropped
+entry never reaches its bank. After every edge at most one entry holds a
+group's data, and a write of a group never reaches the bank after a later
+one, whatever the traffic. Reallocation and the 16 cycles a pair are
+unaffected, because the drop adds no wait. Two writebacks of one group that
+merge in the same cycle cannot be ordered. The lane reports them on
+``sts_error``, which sets ``ERROR.lane``, and at the top they cannot occur.
 
 The outcome wherever requests meet on one register, bank or entry is listed
 in the interface, section Where requests meet.
@@ -398,16 +409,18 @@ bundle read it, the old value. The ``wb_`` inputs are registered as they
 enter the lane. The writeback then merges into its entry under the strobes.
 Of the merged entries, the oldest requests its bank as W0, W1 or W2, so a
 writeback that comes late holds back no other group. The entry is freed when
-its write is granted. ``sts_wb_valid`` rises in the cycle after the
-writeback arrives.
+its write is granted, or when a later writeback of its group merges and
+drops it (section Ordering and chaining). ``sts_wb_valid`` rises in the
+cycle after the writeback arrives.
 
 A writeback whose tag names no reserved entry is ignored. Two other kinds
 are merged and written, and leave the group's contents undefined: strobes
-low on an entry with no old value, and a group that another entry holds
-after its own writeback, while that entry waits for its bank. The lane
-reports all three on ``sts_error``, which sets ``ERROR.lane`` at the top,
-and the last two on ``sts_wb_valid`` as well. It has no assertion on them,
-so a testbench can drive them. A core reset
+low on an entry with no old value, and two writebacks of one group that
+merge in the same cycle. The lane reports all three on ``sts_error``, which
+sets ``ERROR.lane`` at the top, and the last two on ``sts_wb_valid`` as
+well. It has no assertion on them, so a testbench can drive them. A
+writeback of a group that another entry holds after its own writeback is no
+fault: it drops that entry (section Ordering and chaining). A core reset
 clears the lane's control state (valid bits, pointers and counters). Data
 storage is not reset.
 
@@ -512,24 +525,39 @@ accepts a transfer while the logic behind it is in reset.
   are ignored. All core state returns to its reset value. The AXI slave keeps
   working, and core registers read their reset values.
 * While the AXI domain is in reset, ``s_axi_awready``, ``wready``,
-  ``arready``, ``bvalid`` and ``rvalid`` are low from the first ``axi_clk``
-  edge of the reset, a transaction in progress is dropped, and ``CONTROL``
-  returns to its reset value. The core ports keep working.
+  ``arready``, ``bvalid`` and ``rvalid`` are low, a transaction in progress
+  is dropped, and ``CONTROL`` returns to its reset value. The core ports keep
+  working.
 * While both are in reset, the divider stops and ``axi_phase`` stays low.
+
+These outputs go low as soon as the pin falls, so the edge that ends the
+cycle of the fall already sees them low and no transfer completes there.
+The registers behind them clear only at a clock edge, so each output is
+gated with its reset pin itself. Rename gates ``disp_ready`` and its own
+acceptance with ``rst_n``, the top gates every lane's ``opnd_*valid`` with
+``rst_n``, and the AXI slave gates each ready and valid with ``axi_rst_n``.
+A pin stays low for four ``clk`` cycles at least, and the registers behind
+these outputs are clear by the time it rises. In the layout the path from
+each pin to its outputs is held within two ``clk`` periods, less the
+output's budget, so a fall two periods before an edge always takes effect
+there, and one closer to the edge than its path at a later edge. One period
+is too short: ``rst_n`` enters at the west end of the south edge and the
+operand ports span the north edge, and the AXI outputs' budget alone is
+longer than a period.
 
 The internal AXI reset is stretched on ``clk``. A 4-bit counter on the top's
 clock is cleared while the synchronized ``axi_rst_n`` is low and counts once
-it is high, and the AXI reset ends when the counter reaches 8. The divider
-runs again in the same cycle in which the synchronized ``axi_rst_n`` rises,
-so the AXI registers see four ``axi_clk`` edges of reset even when both
-resets end together. After ``rst_n`` rises, ``disp_ready`` rises within 8
-cycles.
+it is high. The internal reset is asserted while the synchronized
+``axi_rst_n`` is low, so it follows the pin at once, and it ends when the
+counter reaches 8. The divider runs again in the same cycle in which the
+synchronized ``axi_rst_n`` rises, so the AXI registers see four ``axi_clk``
+edges of reset even when both resets end together, and they take it at the
+first ``axi_clk`` edge after the pin falls. After ``rst_n`` rises,
+``disp_ready`` rises within 8 cycles.
 
-The ``s_axi_`` outputs come straight from registers on ``axi_clk``, and the
-reset clears them only at an ``axi_clk`` edge. They are not forced low while
-the internal AXI reset is active. While both resets are asserted the divider
-is held, but the gate of ``axi_clk`` then passes every ``clk`` edge, so these
-registers take their reset all the same. ``make x-check`` offers a read in
+While both resets are asserted the divider is held, but the gate of
+``axi_clk`` then passes every ``clk`` edge, so the AXI registers take their
+reset all the same. ``make x-check`` offers a read in
 the first cycle after both resets end at power-up. No ``s_axi_`` ready or
 valid output is unknown in any cycle after the resets, and the read is taken
 in cycle 13, after the stretched reset. The ``both_resets`` run ends both
@@ -577,13 +605,16 @@ The controller's muxes are plain cell muxes, so their select may change only
 while both clock inputs are low. The tester holds ``scan_clk`` low during
 capture, and the capture gates are closed whenever ``scan_en`` changes. The
 four pair phase clocks are ``scan_clk`` through a clock gate, so they rest
-low while ``scan_clk`` is held low. ``scan_phase_top`` is the inverted
-``scan_clk`` through a clock gate enabled while the phase counter is 1, and
-the gate latches its enable while ``scan_clk`` is high. The tester stops
-``scan_clk`` low after a whole round of four rising edges, when the counter
-is back at 0, so the gate holds a low enable and ``scan_phase_top`` rests low
-too. An earlier version opened the gate at 0, so the top's clock rested high
-and gave the top's flops an extra edge when ``scan_en`` rose after capture.
+low while ``scan_clk`` is held low. ``scan_phase_top`` comes from a clock
+gate enabled while the phase counter is 1, whose clock is the inverted
+``scan_clk`` held low while the counter is 0. The counter is cleared while
+``scan_en`` is low and leaves 0 only at the first rising ``scan_clk`` edge
+of a shift, and again at 0 after a whole round of four. In both states the
+gate's clock is low, so its latch is open, takes the low enable, and
+``scan_phase_top`` rests low whatever the latch held before, its power-up
+value included. The test mux therefore switches to a low clock as
+``scan_en`` rises, and no domain's clock has an edge there. The tester stops
+``scan_clk`` low after a whole round, as it must for the pairs' clocks.
 
 The AXI flops sit behind the ``axi_clk`` gate, whose test enable is
 ``scan_en``, so in shift they follow the top's phase clock. In capture the
@@ -598,8 +629,9 @@ stay as they were. Functional mode is unchanged.
 
 A capture that no shift edge of the top precedes, such as one in mid-traffic
 with ``scan_clk`` held low, leaves ``axi_phase_q`` in its functional phase.
-The AXI flops then take one or two of the three pulses, as the divider gives
-them, and stay in step with ``axi_phase``.
+The top and every lane pair take exactly the three pulses, and the AXI flops
+take one or two of them, as the divider gives them, and stay in step with
+``axi_phase``.
 
 Release 1.1 gave every controller two pulses, of which the AXI flops took
 one, so it tested the AXI domain for stuck-at faults only.
