@@ -1,17 +1,5 @@
-# Top level: modes, ports, blocks, crossings, scan and power, shared by the release top and its ECOs
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/vrf/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vrf/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/vrf/capture.sdc"]
+# Top level: ports, memories, crossings, scan and power, shared by the release top and its ECOs; each
+# configuration names its own modes and hardened lane
 
 # Ports that the specification's table leaves out, budgeted as the dispatch side
 [[timing.port]]
@@ -37,13 +25,7 @@ modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
-# Hardened lane and memories
-[[macro]]
-name = "vrf_lane"
-lef = "build/vrf_lane/vrf_lane.lef"
-gds = "build/vrf_lane/final.gds"
-lib = { slow = "build/vrf_lane/vrf_lane_SS.lib", typical = "build/vrf_lane/vrf_lane_TT.lib", fast = "build/vrf_lane/vrf_lane_FF.lib" }
-
+# Memories
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]

@@ -12,6 +12,26 @@ synth = "build/eco1/synth/synth.v"
 def = "build/eco1/vrf/final.def"
 gds = "build/eco1/vrf/final.gds"
 
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/vrf/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vrf/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/vrf/capture.sdc"]
+
+# Hardened lane
+[[macro]]
+name = "vrf_lane"
+lef = "build/vrf_lane/vrf_lane.lef"
+gds = "build/vrf_lane/final.gds"
+lib = { slow = "build/vrf_lane/vrf_lane_SS.lib", typical = "build/vrf_lane/vrf_lane_TT.lib", fast = "build/vrf_lane/vrf_lane_FF.lib" }
+
 [frozen]
 start = "build/vrf/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
