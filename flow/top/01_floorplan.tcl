@@ -112,6 +112,7 @@ close $report
 # reach its lane pin through one gate (a valid gated with a reset).
 set die_top [um [[$block getDieArea] yMax]]
 set north_pins {}
+set port_gates {}
 proc lane_pin_on {net} {
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -134,6 +135,7 @@ foreach bterm [$block getBTerms] {
       foreach input [[$iterm getInst] getITerms] {
         if {[$input isInputSignal] && [$input getNet] ne "NULL" && [set found [lane_pin_on [$input getNet]]] ne ""} {
           set lane_pin $found
+          lappend port_gates [$iterm getInst]
         }
       }
     }
@@ -258,6 +260,13 @@ if {$band_buffers != [llength $north_pins]} {
   error "$band_buffers band buffers for [llength $north_pins] north ports"
 }
 puts "floorplan: $band_buffers port buffers held in the north band"
+
+# A gate between a lane pin and its port's buffer joins them there, or it
+# would take the lane's output across the lane to the strip and back.
+foreach gate [lsort -unique $port_gates] {
+  $band_group addInst $gate
+}
+puts "floorplan: [llength [lsort -unique $port_gates]] gates between lanes and port buffers held in the north band"
 
 # checkpoint
 write_db $build/01_floorplan.odb
