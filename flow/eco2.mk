@@ -4,6 +4,7 @@
 #                      files that name them (build/eco2/src, build/eco2/design.json and designs/)
 # make eco2            the lane and the top of release 1.3, laid out again by their own flows from the
 #                      patched sources, with their views and GDS, in build/eco2/vrf_lane and build/eco2/vrf
+# make eco2-picture    the picture of release 1.3's routed top in doc/images/top_routed_1_3.png
 # make eco2-top-patch  the top's repair as a change to ECO 1's routed database instead, which missed
 #                      timing and is kept for the record (record eco2), in build/eco2/top_eco
 #
@@ -26,7 +27,7 @@ ECO2_SDC = $(addprefix $(ECO2_SRC)/constraints/vrf/,capture.sdc clock_unit.sdc c
   func.sdc resets.sdc shift.sdc)
 $(ECO2_SDC): $(ECO2)/design.json ;
 
-.PHONY: eco2-src eco2-synth eco2-lane eco2-top eco2 eco2-top-patch eco2-force
+.PHONY: eco2-src eco2-synth eco2-lane eco2-top eco2 eco2-picture eco2-top-patch eco2-force
 
 # Sources: ECO 1's copy, then the patches of eco/eco2 in order
 $(ECO2)/src.inputs.md5: eco2-force $(ECO)/design.json
@@ -76,7 +77,7 @@ eco2-synth: $(ECO2)/synth_vrf/synth.v
 
 # The tree of links
 ECO2_TREE = $(ECO2)/tree
-ECO2_TREE_LINKS = Makefile flow tools scripts model designs design.json signoff eco
+ECO2_TREE_LINKS = Makefile flow tools scripts tests model designs design.json signoff eco
 
 $(ECO2_TREE)/links.done: $(ECO2)/design.json
 	@rm -rf $(ECO2_TREE) && mkdir -p $(ECO2_TREE)
@@ -92,6 +93,11 @@ eco2-lane: $(ECO2_TREE)/links.done
 
 eco2-top: eco2-lane
 	$(eco2_tree_make) top-gds
+
+# The picture of release 1.3's routed top, in doc/images
+eco2-picture: eco2-top
+	$(eco2_tree_make) $(abspath $(ECO2_TOP))/top_routed.png
+	convert $(ECO2_TOP)/top_routed.png -resize 900x -colors 64 PNG8:doc/images/top_routed_1_3.png
 
 ECO2_LANE_VIEWS = $(ECO2_LANE)/vrf_lane.lef $(ECO2_LANE)/vrf_lane_SS.lib $(ECO2_LANE)/vrf_lane_TT.lib \
   $(ECO2_LANE)/vrf_lane_FF.lib

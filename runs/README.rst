@@ -291,6 +291,46 @@ the paths or report lines, the diagnosis and the fix.
      - 0
      - 4,338 um2 (33,592 cells)
      - ``eco1``
+   * - ECO2 lane patch
+     - lane, release 1.3's lane RTL on L9's final database
+     - 915 cells added, 716 swept, 7,667 nets routed, final stage
+     - -320.0 (sts_error)
+     - not kept
+     - +5.3
+     - not run
+     - 0
+     - not kept
+     - ``eco2``
+   * - ECO2 top patch
+     - top, release 1.3's top RTL on ECO 1's final database, L10 lanes
+     - 1,076 cells added with the repair's, 62 swept, routed, final stage
+     - -887.8
+     - -98,441.5
+     - -12.1
+     - not run
+     - 0
+     - not kept
+     - ``eco2``
+   * - L10
+     - lane, release 1.3 (eco/eco2 on f564c9e), laid out again by the lane's flow
+     - routed, GDS, views, whole sign-off
+     - +47.8
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 8,008 um2 design area
+     - ``eco2``
+   * - T17
+     - top, release 1.3, laid out again by the top's flow with the L10 lanes
+     - routed, repair stage, GDS, whole sign-off
+     - +25.5 (flat +26.5)
+     - 0
+     - +6.8 (flat +6.8)
+     - not kept
+     - 0
+     - 4,567 um2 (35,401 cells)
+     - ``eco2``
 
 The figures of L1 to L4 come from the stage reports of ``make lane-place``,
 ``make lane-cts`` and ``make lane-final``, and from the sign-off runs that
@@ -312,5 +352,8 @@ same reports. L9 and T16 come from ``make signoff`` on a clean checkout, and
 their setup and hold are sign-off's; T16 was first built the same way in the
 working build, with equal final DEFs. ECO1 comes from ``make signoff`` on a
 clean checkout, which builds L9 and T16 and then ECO 1 on T16, and its setup
-and hold are sign-off's.
+and hold are sign-off's. The ECO2 rows, L10 and T17 come from the stage
+reports of ``make eco2`` and ``make eco2-top-patch`` in one build folder,
+their setup and hold from the final stages and the flat figures from ``make
+flat-timing`` in the tree of links.
 ``signoff.csv`` holds the recorded figures of the sign-off runs.

@@ -35,6 +35,24 @@ vrf_eco1,setup_slack_ns,0.012692
 vrf_eco1,synth_cells,20963
 vrf_eco1,timed_endpoints,44988
 vrf_eco1,wire_length_um,386837
+vrf_eco2,bench_miss_pipe_gap,300
+vrf_eco2,bench_pair_cycles,16
+vrf_eco2,bench_power_from_ns,403.368
+vrf_eco2,bench_power_to_ns,1007.83
+vrf_eco2,bench_realloc_cycles,4
+vrf_eco2,cell_area_um2,4567.24
+vrf_eco2,core_area_um2,163604
+vrf_eco2,die_area_um2,164434
+vrf_eco2,excepted_endpoints,31064
+vrf_eco2,exceptions,15
+vrf_eco2,hold_slack_ns,0.006774
+vrf_eco2,max_delays_ns,3.528
+vrf_eco2,period_ns,1.176
+vrf_eco2,power_mw,11.3737
+vrf_eco2,setup_slack_ns,0.024307
+vrf_eco2,synth_cells,20380
+vrf_eco2,timed_endpoints,44987
+vrf_eco2,wire_length_um,390008
 vrf_lane,bench_miss_pipe_gap,300
 vrf_lane,bench_pair_cycles,16
 vrf_lane,bench_power_from_ns,403.368
@@ -52,3 +70,20 @@ vrf_lane,setup_slack_ns,0.024471
 vrf_lane,synth_cells,24896
 vrf_lane,timed_endpoints,45579
 vrf_lane,wire_length_um,286791
+vrf_lane_eco2,bench_miss_pipe_gap,300
+vrf_lane_eco2,bench_pair_cycles,16
+vrf_lane_eco2,bench_power_from_ns,403.368
+vrf_lane_eco2,bench_power_to_ns,1007.83
+vrf_lane_eco2,bench_realloc_cycles,4
+vrf_lane_eco2,cell_area_um2,5066.45
+vrf_lane_eco2,core_area_um2,13912.1
+vrf_lane_eco2,die_area_um2,14457.3
+vrf_lane_eco2,excepted_endpoints,0
+vrf_lane_eco2,exceptions,3
+vrf_lane_eco2,hold_slack_ns,0.006236
+vrf_lane_eco2,period_ns,1.176
+vrf_lane_eco2,power_mw,42.176
+vrf_lane_eco2,setup_slack_ns,0.045627
+vrf_lane_eco2,synth_cells,25030
+vrf_lane_eco2,timed_endpoints,45579
+vrf_lane_eco2,wire_length_um,282232

@@ -25,12 +25,13 @@ sdc = ["build/eco2/src/constraints/vrf/shift.sdc", "build/eco2/src/constraints/v
 name = "capture"
 sdc = ["build/eco2/src/constraints/vrf/capture.sdc", "build/eco2/src/constraints/vrf/resets.sdc"]
 
-# Hardened lane of release 1.3
+# Hardened lane of release 1.3, whose own run is signoff/vrf_lane_eco2.toml
 [[macro]]
 name = "vrf_lane"
 lef = "build/eco2/vrf_lane/vrf_lane.lef"
 gds = "build/eco2/vrf_lane/final.gds"
 lib = { slow = "build/eco2/vrf_lane/vrf_lane_SS.lib", typical = "build/eco2/vrf_lane/vrf_lane_TT.lib", fast = "build/eco2/vrf_lane/vrf_lane_FF.lib" }
+report = "build/signoff/vrf_lane_eco2/report.json"
 
 # The block's boundary is release 1.2's, which chip integration has.
 [frozen]
