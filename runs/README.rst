@@ -313,18 +313,19 @@ the paths or report lines, the diagnosis and the fix.
      - ``eco2``
    * - L10
      - lane, release 1.3 (eco/eco2 on f564c9e), laid out again by the lane's flow
-     - routed, GDS, views, whole sign-off
-     - +47.8
+     - routed, GDS, views, whole sign-off: SIGNOFF PASS
+     - +45.6
      - 0
-     - +3.7
+     - +6.2
      - 0
      - 0
      - 8,008 um2 design area
      - ``eco2``
    * - T17
      - top, release 1.3, laid out again by the top's flow with the L10 lanes
-     - routed, repair stage, GDS, whole sign-off
-     - +25.5 (flat +26.5)
+     - routed, repair stage, GDS, whole sign-off: SIGNOFF FAIL (placement,
+       levels), flat insertion 607.7 ps over 595
+     - +24.3 (flat +26.5)
      - 0
      - +6.8 (flat +6.8)
      - not kept
@@ -353,7 +354,8 @@ their setup and hold are sign-off's; T16 was first built the same way in the
 working build, with equal final DEFs. ECO1 comes from ``make signoff`` on a
 clean checkout, which builds L9 and T16 and then ECO 1 on T16, and its setup
 and hold are sign-off's. The ECO2 rows, L10 and T17 come from the stage
-reports of ``make eco2`` and ``make eco2-top-patch`` in one build folder,
-their setup and hold from the final stages and the flat figures from ``make
-flat-timing`` in the tree of links.
+reports of ``make eco2`` and ``make eco2-top-patch`` in one build folder.
+The patches' setup and hold are their final stages', L10's and T17's
+sign-off's, and the flat figures come from ``make flat-timing`` in the tree
+of links.
 ``signoff.csv`` holds the recorded figures of the sign-off runs.

@@ -185,7 +185,40 @@ at this target for release 1.3, and it stands in ``signoff/pending``.
 The layout picture of T17 is ``doc/images/top_routed_1_3.png`` (``make
 eco2-picture``).
 
-SIGNOFF_RESULTS
+Sign-off
+--------
+
+Both whole runs were made with ``--record`` in the working build folder.
+
+======================  ==============================  ==============================
+Figure                  L10 (``vrf_lane_eco2``)         T17 (``vrf_eco2``)
+======================  ==============================  ==============================
+Verdict                 SIGNOFF PASS, 29 checks         SIGNOFF FAIL, 28 passed;
+                                                        failed placement and levels
+Setup, worst mode, SS   +45.6 ps                        +24.3 ps
+Hold, worst mode, FF    +6.2 ps                         +6.8 ps
+Cell area               5,066.4 um2                     4,567.2 um2
+Bench in sign-off       15 items pass                   16 items pass
+======================  ==============================  ==============================
+
+T17's placement item is the 'tool:' stop of every top::
+
+    RESULT 1 vector::_M_range_check: __n (which is 775) >= this->size() (which is 161)
+
+It now stands in ``signoff/pending`` as ``vrf_eco2:placement:legal``, and
+``make placement-check`` in the tree passes on both levels (``PLACEMENT
+PASS vrf: 1015483 cells, fill included, on 159 rows``). The levels item
+said ``vrf_lane: no run of its own has judged this GDS``, because the lane's
+run is named ``vrf_lane_eco2`` and the configuration did not point to it.
+The lane's ``[[macro]]`` now names that run's report, and ``signoff run
+--only levels`` passes; the whole run was not repeated. The lane's first
+whole run had failed only on its record, which ``--record`` then wrote.
+
+The mutants check passed at the top with one surviving mutant noted:
+``phase_count != 2'd0`` inverted in the top's phase clock gate
+(``vrf_clock_unit.sv:165``). Sign-off's bench list has no capture run that
+starts with a stale latch, since ``capture_cold`` must come first in its
+simulation; it needs a better test.
 
 What was not done
 -----------------
