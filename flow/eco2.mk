@@ -57,7 +57,8 @@ eco2-src: $(ECO2)/design.json
 # a power-up state through the kit's own cell model, which sign-off's builds
 # do not use, so it runs in make eco2-bench alone.
 ECO2_DESIGN_EDITS = -e 's\#"rtl/\#"$(ECO2_SRC)/rtl/\#' -e 's\#"tb/\#"$(ECO2_SRC)/tb/\#' \
-  -e 's/"+test=masked"/"+test=masked,mask_credit"/' -e 's/"+test=core_reset"/"+test=core_reset,reset_edges"/'
+  -e 's/"+test=masked"/"+test=masked,mask_credit"/' -e 's/"+test=core_reset"/"+test=core_reset,reset_edges"/' \
+  -e 's/"+test=both_resets,capture"/"+test=both_resets,capture,shift_round"/'
 
 # Synthesis of both levels
 define eco2_synth

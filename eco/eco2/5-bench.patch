@@ -1,17 +1,23 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index cbeeb46..e415851 100644
+index cbeeb46..a0925b9 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -12,7 +12,7 @@ share the end-of-run checks, and only the first gets the start that its own
+@@ -12,10 +12,12 @@ share the end-of-run checks, and only the first gets the start that its own
  run would have.
  
  ``make bench`` builds the bench once with Verilator (``--binary --timing``)
 -and runs all fourteen runs with ``+period_ns=1.176``, after the lane bench
-+and runs all seventeen runs with ``+period_ns=1.176``, after the lane bench
++and runs all eighteen runs with ``+period_ns=1.176``, after the lane bench
  (below). Sign-off's bench takes at most twelve, so ``design.json`` and
  ``designs/vrf_lane.json`` list ``load_miss`` and ``conflict_free`` as one
- run, and ``both_resets`` and ``capture`` as another. The build goes to
-@@ -33,7 +33,9 @@ and the checks, and then drives every input for the next rising edge. The run
+-run, and ``both_resets`` and ``capture`` as another. The build goes to
++run, and ``both_resets`` and ``capture`` as another. Release 1.3's design
++files join ``mask_credit`` to ``masked``, ``reset_edges`` to ``core_reset``
++and ``shift_round`` to ``both_resets`` and ``capture``. The build goes to
+ ``build/bench/obj`` and each run's log to ``build/bench/NAME.log``.
+ ``SIM_VERILATOR`` picks the simulator binary. On the RTL the twelve runs of
+ sign-off's list take about 10 s of processor time together as sign-off
+@@ -33,7 +35,9 @@ and the checks, and then drives every input for the next rising edge. The run
  tasks only queue instructions, set the models' behaviour and wait for that
  process. Two watchers flag ``disp_ready`` or an AXI output that changes
  while ``clk`` is low, because it would then follow the inputs driven at the
@@ -22,7 +28,7 @@ index cbeeb46..e415851 100644
  writeback, acceptance, commit or AXI request) for 600 cycles ends as hung,
  and no run may pass 12,000 cycles. The AXI master changes its inputs only in the ``clk`` cycle after an
  ``axi_clk`` edge, which it finds from ``axi_phase``. While a valid is low, the
-@@ -92,6 +94,14 @@ start of ``both_resets`` and ``capture`` therefore runs four whole rounds of
+@@ -92,6 +96,14 @@ start of ``both_resets`` and ``capture`` therefore runs four whole rounds of
  counter's asynchronous clear acts only on its falling edge, so without the
  pulse a counter that powers up at another value keeps it through the burst.
  
@@ -37,7 +43,7 @@ index cbeeb46..e415851 100644
  Every run starts with both resets and writes all 32 registers (loads, and
  operations with no source on both pipes). It ends with the same checks once
  the block is idle: ``STATUS`` shows 32 free registers, no history or queue
-@@ -239,6 +249,14 @@ Run                What it does and checks                          Covers
+@@ -239,6 +251,14 @@ Run                What it does and checks                          Covers
                     one credit a bundle and withholds credits for
                     20 cycles in the middle of a store and of a
                     masked load. Every group must arrive once.
@@ -52,7 +58,7 @@ index cbeeb46..e415851 100644
  ``load_miss``      A masked load and a short load, both reading     Second review, case 5
                     their old value, miss for 300 cycles: the
                     load/store unit grants no credit, beside
-@@ -288,6 +306,29 @@ Run                What it does and checks                          Covers
+@@ -288,6 +308,29 @@ Run                What it does and checks                          Covers
                     bus, where no response may appear. The first
                     reset is held to the same 3 cycles of
                     ``disp_ready`` latency as ``core_reset``.
@@ -82,7 +88,7 @@ index cbeeb46..e415851 100644
  ``capture``        Scan capture in mid-traffic, in six bursts of    Capture mode
                     one to three captures, after the same start as   (specification, Modes),
                     ``both_resets``. With ``scan_clk`` held low,     the pair clock
-@@ -300,6 +341,20 @@ Run                What it does and checks                          Covers
+@@ -300,6 +343,31 @@ Run                What it does and checks                          Covers
                     every kind is in flight at each burst, with
                     writebacks 1 to 8 cycles late, and must finish
                     as the models have it.
@@ -100,10 +106,21 @@ index cbeeb46..e415851 100644
 +                   with nothing in flight, then four in
 +                   mid-traffic, with ``axi_phase`` low and high in
 +                   turn as ``scan_en`` rises.
++``shift_round``    One whole round of four ``scan_clk`` edges at     Scan shift
++                   idle, from a cleared phase counter, with both    (specification, Modes):
++                   resets released. ``test_mode`` rises, then a     each domain shifts once
++                   ``scan_en`` pulse with ``scan_clk`` low clears   a round, the top after
++                   the counter, then ``scan_en`` rises with         pair 0
++                   ``axi_phase`` low. The top's one shift edge of
++                   the round sets ``axi_phase``, so it must rise
++                   exactly once in the round and stay high. Not
++                   judged otherwise: the run ends with both
++                   resets, the registers written again and
++                   traffic.
  ``realloc``        With nine registers held and the free list       The reallocation
                     empty, five rounds in which one commit releases  requirement, and the
                     one register while an instruction waits at       protocol models' cases
-@@ -346,13 +401,24 @@ knows its expected outcome.
+@@ -346,13 +414,24 @@ knows its expected outcome.
    register.
  * For each W0 entry in turn, the entries below it are held with their
    writebacks kept back, a pipe A group takes the entry, and a pipe B group
@@ -132,7 +149,7 @@ index cbeeb46..e415851 100644
  ``make bench`` runs it first, and the lane's sign-off runs it as an extra
  bench, which counts for coverage and mutants but not at a release.
 diff --git a/tb/bench.mk b/tb/bench.mk
-index d09b238..bacf436 100644
+index d09b238..3ab99e1 100644
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
 @@ -5,8 +5,8 @@ BENCH_DIR ?= $(BUILD)/bench
@@ -142,7 +159,7 @@ index d09b238..bacf436 100644
 -BENCH_RUNS = workload conflict_free rename masked bypass limits lockstep store_stall \
 -             load_miss core_reset axi_reset both_resets capture realloc
 +BENCH_RUNS = workload conflict_free rename masked bypass limits lockstep store_stall mask_credit \
-+             load_miss core_reset axi_reset both_resets reset_edges capture capture_cold realloc
++             load_miss core_reset axi_reset both_resets reset_edges capture capture_cold shift_round realloc
  
  # the RTL as the simulator reads it, package first; kit cells from the platform at run time
  BENCH_RTL ?= rtl/common/vrf_pkg.sv \
@@ -463,7 +480,7 @@ index 1049f36..1f673d2 100644
      finish_run();
    end
 diff --git a/tb/vrf_tb.sv b/tb/vrf_tb.sv
-index 5351823..742e3d4 100644
+index 5351823..c41a241 100644
 --- a/tb/vrf_tb.sv
 +++ b/tb/vrf_tb.sv
 @@ -594,10 +594,62 @@ module vrf_tb;
@@ -814,7 +831,7 @@ index 5351823..742e3d4 100644
    // ------------------------------------------------------------------
    // capture: scan capture in mid-traffic
  
-@@ -2304,6 +2625,122 @@ module vrf_tb;
+@@ -2304,6 +2625,183 @@ module vrf_tb;
      wait_idle(6000, "traffic through the captures");
    endtask
  
@@ -934,10 +951,71 @@ index 5351823..742e3d4 100644
 +    wait_idle(6000, "traffic through the cold captures");
 +  endtask
 +
++  // ------------------------------------------------------------------
++  // shift_round: the top's edge in a whole round of scan_clk
++
++  // Changes of axi_phase while a shift round is watched
++  int phase_changes;
++  bit count_phase_changes;
++
++  always @(axi_phase)
++    if (count_phase_changes)
++      phase_changes++;
++
++  // One round of four scan_clk edges at idle, from a cleared phase counter. Pair p shifts at
++  // rising edge p + 1 and the top at the falling edge after pair 0's, once a round. While
++  // test_mode and scan_en are high, the top's edge sets axi_phase, so axi_phase, low as the round
++  // starts, must rise exactly once in it and then stay high. A shift clocks every register with
++  // its functional input, so the run is not judged from test_mode's rise until both resets have
++  // acted after it, and it ends with both resets, the registers written again and traffic.
++  task automatic run_shift_round();
++    // Three pulses as test_mode rises and three after a scan_en pulse, which clears the phase
++    // counter as in scan_burst, leave axi_phase as it was at the rise of test_mode.
++    while (axi_phase !== 1'b0)
++      step();
++    test_mode = 1;
++    wait_cycles(16);
++    scan_en = 1;
++    step();
++    scan_en = 0;
++    wait_cycles(16);
++    scan_en = 1;
++    wait_cycles(4);
++    if (axi_phase !== 1'b0)
++      fail("bench", "shift round: axi_phase not low before the round");
++
++    phase_changes = 0;
++    count_phase_changes = 1;
++    repeat (4) begin
++      #2.5;
++      scan_clk = 1;
++      #2.5;
++      scan_clk = 0;
++    end
++    wait_cycles(4);
++    count_phase_changes = 0;
++    if (phase_changes != 1 || axi_phase !== 1'b1)
++      fail("shift round", $sformatf("axi_phase changed %0d times in a round of four scan_clk edges and ended %b; the top's one shift edge should have set it",
++                                    phase_changes, axi_phase));
++    else
++      $display("- shift round: the top took one edge and set axi_phase");
++
++    scan_en = 0;
++    wait_cycles(16);
++    test_mode = 0;
++    wait_cycles(4);
++
++    both_reset(20);
++    after_core_reset("both resets after the shift round");
++    init_regs();
++    start_traffic(30, 4);
++    wait_idle(5000, "traffic after the shift round");
++  endtask
++
    // ------------------------------------------------------------------
    // realloc: a released register is allocated within four cycles
  
-@@ -2578,6 +3015,11 @@ module vrf_tb;
+@@ -2578,6 +3076,11 @@ module vrf_tb;
      clock_held = 0;
      phase_seen = 0;
      top_pulses = 0;
@@ -949,7 +1027,7 @@ index 5351823..742e3d4 100644
  
      rst_n = 0;
      axi_rst_n = 0;
-@@ -2630,6 +3072,10 @@ module vrf_tb;
+@@ -2630,6 +3133,10 @@ module vrf_tb;
        wait_cycles(10);
        scan_burst();
      end
@@ -960,7 +1038,7 @@ index 5351823..742e3d4 100644
      if (runs[0] == "store_stall") begin
        fu[0].credit.set(CREDIT_NONE);
        fu[1].credit.set(CREDIT_NONE);
-@@ -2656,11 +3102,14 @@ module vrf_tb;
+@@ -2656,11 +3163,15 @@ module vrf_tb;
          "limits": run_limits();
          "lockstep": run_lockstep();
          "store_stall": run_store_stall();
@@ -972,10 +1050,11 @@ index 5351823..742e3d4 100644
 +        "reset_edges": run_reset_edges();
          "capture": run_capture();
 +        "capture_cold": run_capture_cold();
++        "shift_round": run_shift_round();
          "realloc": run_realloc();
          default: fail("bench", $sformatf("no run named %s", runs[i]));
        endcase
-@@ -2677,3 +3126,4 @@ module vrf_tb;
+@@ -2677,3 +3188,4 @@ module vrf_tb;
    end
  
  endmodule
