@@ -86,8 +86,12 @@ $(ECO2_TREE)/links.done: $(ECO2)/design.json
 	@for name in rtl tb constraints; do ln -s $(abspath $(ECO2_SRC))/$$name $(ECO2_TREE)/$$name; done
 	@touch $@
 
+# Release 1.3's top draws its clock trunk at 0.16 um, a width of the M6 and
+# M7 width tables, which the doubled width of releases 1.1 and 1.2 was not
+# (flow/top/07_clock_tree.tcl, record eco2).
+ECO2_TRUNK_WIDTH = 0.16
 eco2_tree_make = $(MAKE) --no-print-directory -C $(ECO2_TREE) BUILD=$(abspath $(ECO2)) LANE_THREADS=$(LANE_THREADS) \
-  TOP_THREADS=$(TOP_THREADS) SYNTH_THREADS=$(SYNTH_THREADS)
+  TOP_THREADS=$(TOP_THREADS) SYNTH_THREADS=$(SYNTH_THREADS) TOP_TRUNK_WIDTH=$(ECO2_TRUNK_WIDTH)
 
 eco2-lane: $(ECO2_TREE)/links.done
 	$(eco2_tree_make) lane-gds lane-abstract

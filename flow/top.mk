@@ -35,17 +35,21 @@ top-gds: $(TOP)/final.gds
 top-routed-picture: doc/images/top_routed.png
 
 # A step runs again only when the content of what it reads changes: its stamp is rewritten only then.
-# $(call top_step,NAME,INPUTS)
+# An environment setting that a step reads, if any, joins its stamp.
+# $(call top_step,NAME,INPUTS[,ENVIRONMENT])
 define top_step
 $(TOP)/$(1).inputs.md5: top-force $(2)
 	@mkdir -p $$(@D)
-	@{ $$(PNR_VERSION); md5sum flow/top/$(1).tcl $(2); } > $$@.new
+	@{ $$(PNR_VERSION); $(if $(strip $(3)),echo "$(strip $(3))";) md5sum flow/top/$(1).tcl $(2); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(TOP)/$(1).odb: override THREADS = $(TOP_THREADS)
 $(TOP)/$(1).odb: $(TOP)/$(1).inputs.md5
-	$$(call pnr_stage,flow/top/$(1).tcl,$(TOP)/reports/$(1)/$(1).log,$(TOP)/$(1).odb,BUILD=$(BUILD))
+	$$(call pnr_stage,flow/top/$(1).tcl,$(TOP)/reports/$(1)/$(1).log,$(TOP)/$(1).odb,BUILD=$(BUILD) $(strip $(3)))
 endef
+
+# The trunk's wire width (flow/top/07_clock_tree.tcl), which release 1.3 sets
+TOP_TRUNK_WIDTH ?=
 
 $(eval $(call top_step,01_floorplan,$(TOP)/synth.v $(TOP_LANE_SS) flow/common/asap7.tcl flow/common/pins.tcl $(TOP_SDC)))
 $(eval $(call top_step,02_power,$(TOP)/01_floorplan.odb $(LANE)/placement/vrf_lane_SS.lib flow/common/asap7.tcl))
@@ -57,7 +61,8 @@ $(eval $(call top_step,06_detail_place,$(TOP)/05_scan_stitch.odb $(LANE)/placeme
 
 # The tree reads the routed lane's own mean clock arrival from its final report.
 $(eval $(call top_step,07_clock_tree,$(TOP)/06_detail_place.odb $(TOP_LANE_PLACEMENT) $(LANE)/reports/11_final/tree.rpt \
-  flow/common/pins.tcl flow/common/clock.tcl flow/common/trunk.tcl flow/top/band.tcl tools/pnr_hooks.tcl $(TOP_TIMED)))
+  flow/common/pins.tcl flow/common/clock.tcl flow/common/trunk.tcl flow/top/band.tcl tools/pnr_hooks.tcl $(TOP_TIMED),\
+  $(if $(TOP_TRUNK_WIDTH),TOP_TRUNK_WIDTH=$(TOP_TRUNK_WIDTH))))
 $(eval $(call top_step,08_global_route,$(TOP)/07_clock_tree.odb $(TOP_LANE_PLACEMENT) flow/top/band.tcl $(TOP_TIMED)))
 $(eval $(call top_step,09_detailed_route,$(TOP)/08_global_route.odb $(TOP_LANE_PLACEMENT) $(TOP_TIMED)))
 $(eval $(call top_step,09_eco,$(TOP)/09_detailed_route.odb $(TOP)/09_detailed_route.def $(TOP_LANE_VIEWS) $(LANE)/vrf_lane.lef \

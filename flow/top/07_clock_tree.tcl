@@ -232,7 +232,18 @@ foreach net [$block getNets] {
   }
 }
 keep_nets_on_layers [get_nets [concat clk $trunk_nets]] M6-M7
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# A rule's width on M6 and M7 must be one of the layers' width table (0.032,
+# 0.16, 0.288, 0.416 and 0.544 um). The router draws any other width, such as
+# twice the default (0.064 um), at the default and writes those segments with
+# TAPER (record eco2). TOP_TRUNK_WIDTH draws the trunk at a width of the
+# table, 0.08 um from its neighbours, more than the 0.072 um that a wire over
+# 0.033 um needs. Without it the rule keeps the doubled figures that releases
+# 1.1 and 1.2 were built with.
+if {[info exists ::env(TOP_TRUNK_WIDTH)] && $::env(TOP_TRUNK_WIDTH) ne ""} {
+  create_ndr -name clock_trunk -width "M6:M7 $::env(TOP_TRUNK_WIDTH)" -spacing {M6:M7 0.08}
+} else {
+  create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+}
 foreach net [concat clk $trunk_nets] {
   if {![string match scan_clk* $net]} {
     assign_ndr -ndr clock_trunk -net $net

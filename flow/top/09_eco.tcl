@@ -187,6 +187,63 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "eco: $swapped writeback port buffers made SLVT"
+
+# Faster buffers on lane inputs left short of setup
+#
+# The global-route stage repairs hold on its own wire estimate, before the
+# balance above moves the top's registers later. With the trunk drawn wide,
+# that estimate put the lanes further behind the top than the routed wires
+# do: 854 hold buffers went in at global route against 22 in T17, and a
+# writeback input carrying three of them into lane 7 was left at -0.1 ps of
+# setup at SS once the balance had added its buffers (run T18). Where a
+# lane input that a port feeds has under 5 ps of setup at SS, each buffer
+# between the port and the pin, nearest the pin first, takes the SLVT cell of
+# its size, while the pin keeps 2 ps of hold at FF without the margin in
+# hand. A swap keeps the cell's footprint, so no wire changes. A top whose
+# lane inputs all keep 5 ps, as T16 does, is left as it was.
+set late_swapped 0
+set late_pins 0
+foreach path_end [find_timing_paths -scenes {func_slow shift_slow capture_slow} -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max 5.0] {
+  set pin [$path_end pin]
+  if {[$pin is_top_level_port] || [get_property [$pin instance] ref_name] ne "vrf_lane" ||
+      ![[get_property $path_end startpoint] is_top_level_port]} {
+    continue
+  }
+  incr late_pins
+  set load [sta::sta_to_db_pin $pin]
+  while {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall]) < 5.0} {
+    set driver ""
+    foreach iterm [[$load getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![regexp {^(BUF[^_]+_ASAP7_75t)_(R|L|SL)$} [$master getName] -> base flavour]} {
+      break
+    }
+    if {$flavour ne "SL"} {
+      set touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster ${base}_SL]
+      if {min([get_property $pin slack_min_rise], [get_property $pin slack_min_fall]) + $in_hand < 2.0} {
+        $inst swapMaster $master
+        $inst setDoNotTouch $touch
+        break
+      }
+      $inst setDoNotTouch $touch
+      incr late_swapped
+    }
+    set load [$inst findITerm A]
+  }
+  puts "eco: [get_full_name $pin] keeps [format %.1f [expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}]] ps of setup"
+}
+puts "eco: $late_swapped buffers on $late_pins lane inputs short of setup made SLVT"
 puts "eco: [keep_hold_buffers_in_band] hold buffers moved to the north band"
 detailed_placement
 
