@@ -1,6 +1,7 @@
 # Talkeetna-VRF build
 #
-# make             every level to GDS, and the hand-off views in build/handoff
+# make             every level to GDS, and the hand-off views of every release (build/handoff, build/eco1/handoff,
+#                  build/eco2/handoff)
 # make model       protocol models (outside CI)
 # make bench       testbench runs on the RTL
 # make lane-place  lane through detailed placement
@@ -13,7 +14,7 @@ THREADS ?= 8
 export BUILD THREADS
 
 .PHONY: all ci signoff
-all: handoff eco-views
+all: handoff eco-views eco2-views
 
 include tools/common.mk
 include model/model.mk

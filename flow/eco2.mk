@@ -7,6 +7,10 @@
 # make eco2-picture    the picture of release 1.3's routed top in doc/images/top_routed_1_3.png
 # make eco2-top-patch  the top's repair as a change to ECO 1's routed database instead, which missed
 #                      timing and is kept for the record (record eco2), in build/eco2/top_eco
+# make eco2-views      the hand-off views of release 1.3, in build/eco2/handoff
+# make eco2-CHECK      the own check CHECK (x-check, flat-timing and the others of ECO2_CHECKS) on release
+#                      1.3's block
+# make eco2-handoff-ir the IR reports of release 1.3, from its sign-off runs in build/signoff
 #
 # Both levels run in a tree of links, build/eco2/tree, whose rtl/, tb/ and
 # constraints/ are the copy's and everything else the project's, so every
@@ -163,3 +167,55 @@ $(ECO2_TOP_WORK)/reports/compare.rpt: $(ECO2_TOP_PATCHED)/final.odb $(ECO_TOP)/f
 eco2-top-patch: $(ECO2_TOP_WORK)/reports/compare.rpt
 
 eco2: eco2-top
+
+# Hand-off views of release 1.3, in build/eco2/handoff, made in the tree. The
+# scan map's text takes the capture note of release 1.2, whose capture release
+# 1.3 keeps.
+.PHONY: eco2-views eco2-handoff-ir
+eco2-views: eco2
+	CAPTURE_NOTE="$(ECO_SCAN_NOTE)" $(eco2_tree_make) handoff
+
+# The project's own checks on release 1.3's block: each target of the same
+# name without the prefix, run in the tree on build/eco2.
+ECO2_CHECKS = x-check vt-check scan-map scan-sim-lane scan-sim-top floorplan-check placement-check shift-ir \
+  lane-ir-estimate flat-timing
+.PHONY: $(addprefix eco2-,$(ECO2_CHECKS))
+$(addprefix eco2-,$(ECO2_CHECKS)): eco2-%: $(ECO2_TREE)/links.done
+	$(eco2_tree_make) $*
+
+# IR reports of release 1.3, in build/eco2/handoff
+#
+# As for release 1.2 (eco-handoff-ir above): flow/handoff/ir.tcl wants a run
+# named after the level and reads each build/ file that the run lists under
+# the folder that it is given. Release 1.3's runs are named vrf_lane_eco2 and
+# vrf_eco2, and list files of build/eco2, ECO 1's top DEF and the release
+# lane's DEF (their [frozen] starts), so the func reports are made over a view
+# folder, build/eco2/irview, whose links name every such file as the runs do.
+# The top's report is titled vrf_eco2 and has no "lane run" lines; the lane's
+# own func report gives them. The shift reports are made on build/eco2, from
+# the shift-ir check that eco2-shift-ir runs there.
+ECO2_IR_VIEW = $(ECO2)/irview
+ECO2_IR_CASES = $(ECO2)/checks/handoff
+ECO2_IR_INPUTS = SHIFT_IR=$(ECO2)/checks/shift_ir HANDOFF_TARGET="make eco2-handoff-ir"
+
+eco2-handoff-ir:
+	@test -s $(BUILD)/signoff/vrf_eco2/report.json || { echo "eco2-handoff-ir: no sign-off run of vrf_eco2 in $(BUILD)/signoff"; exit 1; }
+	@test -s $(BUILD)/signoff/vrf_lane_eco2/report.json || \
+	  { echo "eco2-handoff-ir: no sign-off run of vrf_lane_eco2 in $(BUILD)/signoff"; exit 1; }
+	@rm -rf $(ECO2_IR_VIEW) && mkdir -p $(ECO2_IR_VIEW) $(ECO2_IR_CASES) $(ECO2)/handoff/vrf_lane $(ECO2)/handoff/vrf
+	@ln -s $(realpath $(ECO2)) $(ECO2_IR_VIEW)/eco2
+	@ln -s $(realpath $(ECO)) $(ECO2_IR_VIEW)/eco1
+	@ln -s $(realpath $(LANE)) $(ECO2_IR_VIEW)/vrf_lane
+	@ln -s $(realpath $(ECO2_TOP)) $(ECO2_IR_VIEW)/vrf_eco2
+	@ln -s $(realpath $(ECO2_LANE)) $(ECO2_IR_VIEW)/vrf_lane_eco2
+	@bash tests/cases/eco_ir_other_level.sh $(ECO2_IR_VIEW) $(BUILD)/signoff/vrf_eco2 $(ECO2_IR_CASES)/eco_ir_other_level \
+	  "$(TIMER)" vrf_eco2
+	@status=0; for job in vrf_lane_eco2:func:$(ECO2_IR_VIEW):vrf_lane_eco2:vrf_lane \
+	    vrf_eco2:func:$(ECO2_IR_VIEW):vrf_eco2:vrf vrf_lane:shift:$(ECO2):vrf_lane:vrf_lane vrf:shift:$(ECO2):vrf_lane:vrf; do \
+	  set -- $$(echo $$job | tr : ' '); level=$$1; mode=$$2; folder=$$3; run=$$4; name=$$5; \
+	  report=$(ECO2)/handoff/$$name/$${name}_ir_$$mode.rpt; rm -f $$report; \
+	  $(ECO2_IR_INPUTS) BUILD=$$folder LEVEL=$$level MODE=$$mode SIGNOFF_DIR=$(BUILD)/signoff/$$run REPORT=$$report \
+	    $(TIMER) flow/handoff/ir.tcl > $(ECO2_IR_CASES)/ir_$${name}_$$mode.log 2>&1 || \
+	    { status=1; rm -f $$report; grep -E '^(Error|\[ERROR)' $(ECO2_IR_CASES)/ir_$${name}_$$mode.log | head -5; }; \
+	  grep '^HANDOFF-IR' $(ECO2_IR_CASES)/ir_$${name}_$$mode.log; \
+	done; exit $$status

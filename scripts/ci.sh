@@ -45,6 +45,13 @@ step lane-function signoff_step signoff/vrf_lane.toml --only lock,design,bench,m
 step eco-source make eco-src BUILD="$build"
 step eco-function signoff_step signoff/vrf_eco1.toml --only lock,design,bench --out "$build/signoff/ci_vrf_eco1"
 
+# Release 1.3: the patches of eco/eco2/ applied to copies of ECO 1's, then the lock, the design files and
+# the benches of both levels on the copies
+step eco2-source make eco2-src BUILD="$build"
+step eco2-function signoff_step signoff/vrf_eco2.toml --only lock,design,bench --out "$build/signoff/ci_vrf_eco2"
+step eco2-lane-function signoff_step signoff/vrf_lane_eco2.toml --only lock,design,bench \
+  --out "$build/signoff/ci_vrf_lane_eco2"
+
 # the lane's flow through placement, with its own checks, then equivalence with the RTL
 step lane-place make lane-place THREADS="$threads"
 step lane-equivalence make lane-eq THREADS="$threads"

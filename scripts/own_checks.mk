@@ -43,7 +43,7 @@ X_CHECK = $(OWN_CHECKS)/x_check
 x-check:
 	@rm -rf $(X_CHECK)
 	@mkdir -p $(X_CHECK)/no_reset
-	@cp -r rtl $(X_CHECK)/no_reset/rtl
+	@cp -rL rtl $(X_CHECK)/no_reset/rtl
 	patch -s -p1 -d $(X_CHECK)/no_reset < tests/cases/x_check_no_reset.patch
 	@if $(call sim_four_state,$(X_CHECK)/no_reset/rtl,tb/x_after_reset_tb.sv,x_after_reset_tb,$(X_CHECK)/no_reset); then \
 	  echo "x-check passed the lane without the reset of opnd_a_valid ($(X_CHECK)/no_reset/run.log)"; exit 1; \

@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
-# Every level rebuilt to GDS with its hand-off views, release 1.1's top and
-# the ECO on it, the sign-off runs of the lane, the release top and the ECO,
-# the release runs of the lane and the ECO, and the project's own checks on
-# the ECO's block (BUILD=build/eco1, and the eco-* targets from build/). Each step runs even when one before it
-# failed; STEPS="x-check vt-check" runs only the steps named.
+# Release 1.3: its lane and top laid out again to GDS with their hand-off
+# views (and ECO 1's top, whose DEF the top's [frozen] check starts from), the
+# sign-off runs and release runs of both levels, and the project's own checks
+# on release 1.3's block (the eco2-* targets, which run each check in the
+# tree of build/eco2). Releases 1.1 and 1.2 keep the release runs of their
+# records. Each step runs even when one before it failed; STEPS="eco2-x-check
+# eco2-vt-check" runs only the steps named.
 #
 # The sign-off runs, the release runs and the long simulations go side by
 # side in two rounds, as below. A sign-off run passes on SIGNOFF
@@ -17,12 +19,11 @@ build="${BUILD:-build}"
 threads="${THREADS:-8}"
 only="${STEPS:-}"
 logs="$build/signoff/logs"
-eco="$build/eco1"
 
-checks="x-check eco-x-check vt-check scan-map scan-sim-lane eco-scan-sim-top eco-capture-sim eco-clock-eq eco-bench \
-flat-timing floorplan-check placement-check shift-ir lane-ir-estimate eco-handoff-ir"
-signoff_steps="signoff-vrf_lane signoff-vrf signoff-vrf_eco1"
-release_steps="release-vrf_lane release-vrf_eco1"
+checks="eco2-x-check eco2-vt-check eco2-scan-map eco2-scan-sim-lane eco2-scan-sim-top eco2-floorplan-check \
+eco2-placement-check eco2-shift-ir eco2-lane-ir-estimate eco2-flat-timing eco2-bench eco2-handoff-ir"
+signoff_steps="signoff-vrf_lane_eco2 signoff-vrf_eco2"
+release_steps="release-vrf_lane_eco2 release-vrf_eco2"
 all_steps="build $signoff_steps $release_steps $checks"
 for name in $only; do
   if [[ " $all_steps " != *" $name "* ]]; then
@@ -150,11 +151,8 @@ signoff_step() {
 # because make would pass it doing nothing.
 check_step() {
   local target="$1"
-  local folder="$eco"
-  # The ECO's own targets find its folder from the main build folder.
-  [[ $target == eco-* ]] && folder="$build"
   local database
-  database=$(make -pq BUILD="$folder" 2>/dev/null)
+  database=$(make -pq BUILD="$build" 2>/dev/null)
   if ! awk -v target="$target:" '
       $1 == target { found = 1; if (NF > 1) rule = 1; next }
       found && /^$/ { found = 0 }
@@ -163,49 +161,37 @@ check_step() {
     echo "no make target $target"
     return 1
   fi
-  make "$target" BUILD="$folder" THREADS="$run_threads" TOP_THREADS="$run_threads"
+  make "$target" BUILD="$build" THREADS="$run_threads" TOP_THREADS="$run_threads" LANE_THREADS="$run_threads"
 }
 
-# every level to GDS, the ECO, and the views of releases 1.1 and 1.2
-step build make all BUILD="$build" THREADS="$threads"
+# ECO 1's top, then release 1.3's lane and top with their views
+step build make eco eco2-views BUILD="$build" THREADS="$threads"
 
-# The tops' sign-off runs read the lane's own run (its power and its level
+# The top's sign-off runs read the lane's own run (its power and its level
 # check), so the lane's whole run goes first, beside the short checks and the
-# two block simulations of the ECO. Then the two tops' whole runs and both
-# release runs go side by side with the lane's simulations and the shift IR
-# check, and the hand-off IR reports, which read the sign-off runs, come
-# last.
+# bench. Then the top's whole run and both release runs go side by side with
+# the two scan simulations and the shift IR check, and the hand-off IR
+# reports, which read the sign-off runs and the shift IR check, come last.
 run_threads=$(( threads / 2 > 1 ? threads / 2 : 1 ))
-start_step signoff-vrf_lane signoff_step vrf_lane whole
-
-# The own checks read the ECO's block through the ECO's build folder, and
-# make eco-handoff-ir reads the sign-off runs of the lane and the ECO from
-# build/signoff.
+start_step signoff-vrf_lane_eco2 signoff_step vrf_lane_eco2 whole
 
 run_threads=$(( threads / 4 > 1 ? threads / 4 : 1 ))
-for target in eco-scan-sim-top eco-capture-sim; do
-  start_step "$target" check_step "$target"
-done
-for target in x-check eco-x-check vt-check scan-map eco-clock-eq floorplan-check placement-check lane-ir-estimate \
-    flat-timing; do
+for target in eco2-x-check eco2-vt-check eco2-scan-map eco2-floorplan-check eco2-placement-check \
+    eco2-lane-ir-estimate eco2-flat-timing eco2-bench; do
   step "$target" check_step "$target"
 done
-finish_steps signoff-vrf_lane
+finish_steps signoff-vrf_lane_eco2
 
 # At most two runs of a top go at once: with three, and the simulations, a
 # run was stopped for want of memory (48 GB).
-for level in vrf vrf_eco1; do
-  start_step "signoff-$level" signoff_step "$level" whole
-done
-start_step release-vrf_lane signoff_step vrf_lane release
-for target in scan-sim-lane shift-ir; do
+start_step signoff-vrf_eco2 signoff_step vrf_eco2 whole
+start_step release-vrf_eco2 signoff_step vrf_eco2 release
+start_step release-vrf_lane_eco2 signoff_step vrf_lane_eco2 release
+for target in eco2-scan-sim-lane eco2-scan-sim-top eco2-shift-ir; do
   start_step "$target" check_step "$target"
 done
-step eco-bench check_step eco-bench
-finish_steps signoff-vrf
-start_step release-vrf_eco1 signoff_step vrf_eco1 release
-finish_steps eco-scan-sim-top eco-capture-sim scan-sim-lane shift-ir signoff-vrf_eco1
-step eco-handoff-ir check_step eco-handoff-ir
+finish_steps eco2-scan-sim-lane eco2-scan-sim-top eco2-shift-ir signoff-vrf_eco2
+step eco2-handoff-ir check_step eco2-handoff-ir
 finish_steps $release_steps
 
 echo
