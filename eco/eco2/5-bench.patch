@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index cbeeb46..a0925b9 100644
+index cbeeb46..ee24bd6 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -12,10 +12,12 @@ share the end-of-run checks, and only the first gets the start that its own
@@ -88,7 +88,7 @@ index cbeeb46..a0925b9 100644
  ``capture``        Scan capture in mid-traffic, in six bursts of    Capture mode
                     one to three captures, after the same start as   (specification, Modes),
                     ``both_resets``. With ``scan_clk`` held low,     the pair clock
-@@ -300,6 +343,31 @@ Run                What it does and checks                          Covers
+@@ -300,6 +343,33 @@ Run                What it does and checks                          Covers
                     every kind is in flight at each burst, with
                     writebacks 1 to 8 cycles late, and must finish
                     as the models have it.
@@ -107,10 +107,12 @@ index cbeeb46..a0925b9 100644
 +                   mid-traffic, with ``axi_phase`` low and high in
 +                   turn as ``scan_en`` rises.
 +``shift_round``    One whole round of four ``scan_clk`` edges at     Scan shift
-+                   idle, from a cleared phase counter, with both    (specification, Modes):
-+                   resets released. ``test_mode`` rises, then a     each domain shifts once
-+                   ``scan_en`` pulse with ``scan_clk`` low clears   a round, the top after
-+                   the counter, then ``scan_en`` rises with         pair 0
++                   idle, from a cleared phase counter, with         (specification, Modes):
++                   ``rst_n`` held low, which keeps a netlist's      each domain shifts once
++                   shifted state from the block's assertions, and   a round, the top after
++                   the AXI reset released. ``test_mode`` rises,     pair 0
++                   then a ``scan_en`` pulse with ``scan_clk`` low
++                   clears the counter, then ``scan_en`` rises with
 +                   ``axi_phase`` low. The top's one shift edge of
 +                   the round sets ``axi_phase``, so it must rise
 +                   exactly once in the round and stay high. Not
@@ -120,7 +122,7 @@ index cbeeb46..a0925b9 100644
  ``realloc``        With nine registers held and the free list       The reallocation
                     empty, five rounds in which one commit releases  requirement, and the
                     one register while an instruction waits at       protocol models' cases
-@@ -346,13 +414,24 @@ knows its expected outcome.
+@@ -346,13 +416,24 @@ knows its expected outcome.
    register.
  * For each W0 entry in turn, the entries below it are held with their
    writebacks kept back, a pipe A group takes the entry, and a pipe B group
@@ -480,7 +482,7 @@ index 1049f36..1f673d2 100644
      finish_run();
    end
 diff --git a/tb/vrf_tb.sv b/tb/vrf_tb.sv
-index 5351823..c41a241 100644
+index 5351823..08e5556 100644
 --- a/tb/vrf_tb.sv
 +++ b/tb/vrf_tb.sv
 @@ -594,10 +594,62 @@ module vrf_tb;
@@ -831,7 +833,7 @@ index 5351823..c41a241 100644
    // ------------------------------------------------------------------
    // capture: scan capture in mid-traffic
  
-@@ -2304,6 +2625,183 @@ module vrf_tb;
+@@ -2304,6 +2625,189 @@ module vrf_tb;
      wait_idle(6000, "traffic through the captures");
    endtask
  
@@ -965,10 +967,16 @@ index 5351823..c41a241 100644
 +  // One round of four scan_clk edges at idle, from a cleared phase counter. Pair p shifts at
 +  // rising edge p + 1 and the top at the falling edge after pair 0's, once a round. While
 +  // test_mode and scan_en are high, the top's edge sets axi_phase, so axi_phase, low as the round
-+  // starts, must rise exactly once in it and then stay high. A shift clocks every register with
-+  // its functional input, so the run is not judged from test_mode's rise until both resets have
-+  // acted after it, and it ends with both resets, the registers written again and traffic.
++  // starts, must rise exactly once in it and then stay high. In a netlist the shift moves the
++  // chains' contents through every register, so rst_n is held low from before test_mode rises
++  // until the run's closing resets, which keeps the block's assertions off and its outputs out of
++  // the checks. The AXI domain stays out of reset, since both resets together would hold the
++  // divider and axi_phase low. The run ends with both resets, the registers written again and
++  // traffic.
 +  task automatic run_shift_round();
++    rst_n = 0;
++    wait_cycles(8);
++
 +    // Three pulses as test_mode rises and three after a scan_en pulse, which clears the phase
 +    // counter as in scan_burst, leave axi_phase as it was at the rise of test_mode.
 +    while (axi_phase !== 1'b0)
@@ -1015,7 +1023,7 @@ index 5351823..c41a241 100644
    // ------------------------------------------------------------------
    // realloc: a released register is allocated within four cycles
  
-@@ -2578,6 +3076,11 @@ module vrf_tb;
+@@ -2578,6 +3082,11 @@ module vrf_tb;
      clock_held = 0;
      phase_seen = 0;
      top_pulses = 0;
@@ -1027,7 +1035,7 @@ index 5351823..c41a241 100644
  
      rst_n = 0;
      axi_rst_n = 0;
-@@ -2630,6 +3133,10 @@ module vrf_tb;
+@@ -2630,6 +3139,10 @@ module vrf_tb;
        wait_cycles(10);
        scan_burst();
      end
@@ -1038,7 +1046,7 @@ index 5351823..c41a241 100644
      if (runs[0] == "store_stall") begin
        fu[0].credit.set(CREDIT_NONE);
        fu[1].credit.set(CREDIT_NONE);
-@@ -2656,11 +3163,15 @@ module vrf_tb;
+@@ -2656,11 +3169,15 @@ module vrf_tb;
          "limits": run_limits();
          "lockstep": run_lockstep();
          "store_stall": run_store_stall();
@@ -1054,7 +1062,7 @@ index 5351823..c41a241 100644
          "realloc": run_realloc();
          default: fail("bench", $sformatf("no run named %s", runs[i]));
        endcase
-@@ -2677,3 +3188,4 @@ module vrf_tb;
+@@ -2677,3 +3194,4 @@ module vrf_tb;
    end
  
  endmodule
