@@ -482,10 +482,21 @@ index 1049f36..1f673d2 100644
      finish_run();
    end
 diff --git a/tb/vrf_tb.sv b/tb/vrf_tb.sv
-index 5351823..08e5556 100644
+index 5351823..ee7ddc8 100644
 --- a/tb/vrf_tb.sv
 +++ b/tb/vrf_tb.sv
-@@ -594,10 +594,62 @@ module vrf_tb;
+@@ -474,7 +474,9 @@ module vrf_tb;
+     end
+     if (axi_phase === 1'b1) begin
+       // the coming edge is an axi_clk edge
+-      if (steady && axi_out_last_valid && axi_outputs() !== axi_out_last)
++      // judged like every other output: in a netlist a shift moves the chains' contents through
++      // the AXI registers too
++      if (judged && steady && axi_out_last_valid && axi_outputs() !== axi_out_last)
+         fail("axi outputs", "s_axi outputs changed on a clk edge that is not an axi_clk edge");
+       axi.awready = s_axi_awready;
+       axi.wready = s_axi_wready;
+@@ -594,10 +596,62 @@ module vrf_tb;
      if (judged && core_low == 0 && rst_n === 1'b1 && clk === 1'b0)
        fail("dispatch", "disp_ready changed with the dispatch inputs");
  
@@ -550,7 +561,7 @@ index 5351823..08e5556 100644
  
    task automatic step();
      @(stepped);
-@@ -1815,6 +1867,54 @@ module vrf_tb;
+@@ -1815,6 +1869,54 @@ module vrf_tb;
      wait_idle(5000, "stalled load/store stream");
    endtask
  
@@ -605,7 +616,7 @@ index 5351823..08e5556 100644
    // ------------------------------------------------------------------
    // load_miss: a masked load and a short load whose data is late by hundreds of cycles
  
-@@ -2230,6 +2330,227 @@ module vrf_tb;
+@@ -2230,6 +2332,227 @@ module vrf_tb;
      wait_idle(5000, "traffic after both resets");
    endtask
  
@@ -833,7 +844,7 @@ index 5351823..08e5556 100644
    // ------------------------------------------------------------------
    // capture: scan capture in mid-traffic
  
-@@ -2304,6 +2625,189 @@ module vrf_tb;
+@@ -2304,6 +2627,189 @@ module vrf_tb;
      wait_idle(6000, "traffic through the captures");
    endtask
  
@@ -1023,7 +1034,7 @@ index 5351823..08e5556 100644
    // ------------------------------------------------------------------
    // realloc: a released register is allocated within four cycles
  
-@@ -2578,6 +3082,11 @@ module vrf_tb;
+@@ -2578,6 +3084,11 @@ module vrf_tb;
      clock_held = 0;
      phase_seen = 0;
      top_pulses = 0;
@@ -1035,7 +1046,7 @@ index 5351823..08e5556 100644
  
      rst_n = 0;
      axi_rst_n = 0;
-@@ -2630,6 +3139,10 @@ module vrf_tb;
+@@ -2630,6 +3141,10 @@ module vrf_tb;
        wait_cycles(10);
        scan_burst();
      end
@@ -1046,7 +1057,7 @@ index 5351823..08e5556 100644
      if (runs[0] == "store_stall") begin
        fu[0].credit.set(CREDIT_NONE);
        fu[1].credit.set(CREDIT_NONE);
-@@ -2656,11 +3169,15 @@ module vrf_tb;
+@@ -2656,11 +3171,15 @@ module vrf_tb;
          "limits": run_limits();
          "lockstep": run_lockstep();
          "store_stall": run_store_stall();
@@ -1062,7 +1073,7 @@ index 5351823..08e5556 100644
          "realloc": run_realloc();
          default: fail("bench", $sformatf("no run named %s", runs[i]));
        endcase
-@@ -2677,3 +3194,4 @@ module vrf_tb;
+@@ -2677,3 +3196,4 @@ module vrf_tb;
    end
  
  endmodule
