@@ -84,6 +84,18 @@ capture  SS      469.4 ps   587.4 ps   44.3 ps
 capture  FF      293.2 ps   412.3 ps   72.4 ps
 =======  ======  =========  =========  =======
 
+Release 1.3 (T18 with the L10 lanes, ``make eco2-flat-timing``), whose
+trunk is drawn at 0.16 um:
+
+=======  ======  =========  =========  =======
+Mode     Corner  Earliest   Latest     Skew
+=======  ======  =========  =========  =======
+func     SS      446.3 ps   562.2 ps   43.6 ps
+func     FF      295.4 ps   395.7 ps   53.7 ps
+capture  SS      474.0 ps   592.2 ps   43.7 ps
+capture  FF      295.4 ps   414.4 ps   71.9 ps
+=======  ======  =========  =========  =======
+
 The latest arrival is the insertion that the 595 ps limit applies to, and
 skew is the spread of the arrivals taken midway between early and late.
 Port budgets count from the mean arrival of ``clk`` at the top's registers,
@@ -367,10 +379,11 @@ points, each with its figure:
   budget) are in the block's constraints but not among its locked targets.
 * The clock has little room left. Flat insertion is 587.4 ps in capture at
   SS against 595 ps (``make flat-timing`` on T16 with the L9 lanes), and it
-  rests on T13's placement and routing, which T16 keeps. The trunk nets
-  carry a double-width rule, but the router draws the trunk at the default
+  rests on T13's placement and routing, which T16 keeps. The trunk nets of
+  releases 1.1 and 1.2 carry a double-width rule, which is not a width of
+  the M6 and M7 width tables, so the router draws the trunk at the default
   width, and every rebuild of the top since T13 routed it 6 to 14 ps slower,
-  over the limit. At FF the lanes' registers sit 22.2 ps after the top's
+  over the limit. Release 1.3 draws it at 0.16 um and has 592.2 ps (T18). At FF the lanes' registers sit 22.2 ps after the top's
   (T16 final stage), 2.2 ps over the 20 ps that the lanes' port budgets
   allow. The writeback hold and flat setup are no longer thin. Since the
   repair stage balances the top's registers on the routed top, hold at FF on

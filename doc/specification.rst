@@ -903,6 +903,14 @@ the top since T13 (T8 to T12, T14 and T15) routed the trunk 6 to 14 ps
 slower, which the 595 ps limit cannot take (599.3 ps in T14 and 599.9 ps in
 T15). Release 1.1 therefore keeps T13's placement and routing.
 
+The doubled width, 0.064 um, is not in the M6 and M7 width tables (0.032,
+0.16, 0.288, 0.416 and 0.544 um), which is why the router drew the default.
+Release 1.3's top (T18) draws the trunk's M6 and M7 wires at 0.16 um, 0.08 um
+from their neighbours; releases 1.1 and 1.2 keep the doubled rule. With the
+L10 lanes, T18's lane pins see the clock at 292.5 to 298.5 ps early and 337.4
+to 344.1 ps late at SS in func (tree report of T18's final stage), and the
+block's insertion is 592.2 ps in capture at SS (``make eco2-flat-timing``).
+
 The clock tree stage balances the top's registers against the lanes' mean
 on placement estimates. Routed and extracted, T13's lanes sat 40.6 ps after
 the top at SS and 40.1 ps at FF. Of the 40.6 ps, 17.6 ps is the stage's own

@@ -79,10 +79,40 @@ lane bench          ``CHECK FAIL late write (cycle 1727): gap 4: 1 sts_error pul
                     lawful writebacks``
 ==================  ================================================================
 
-On the patched copies all seventeen runs and the lane bench pass, with 16.00
+On the patched copies all eighteen runs and the lane bench pass, with 16.00
 cycles a pair in ``workload`` and ``conflict_free`` and reallocation within 4
 cycles in ``realloc``. Sign-off's bench takes ``mask_credit`` behind
-``masked`` and ``reset_edges`` behind ``core_reset``.
+``masked``, ``reset_edges`` behind ``core_reset`` and ``shift_round`` behind
+``both_resets`` and ``capture``.
+
+Sign-off's mutants check on T17 passed but noted one survivor, the top's
+phase gate condition inverted (``phase_count == 2'd0``), which gives the top
+no shift edge at all. No run shifted with the resets released, and the
+top's shift edges under reset leave nothing that the ports show. The run
+``shift_round`` shifts one whole round of four ``scan_clk`` edges at idle,
+from a cleared phase counter and with ``axi_phase`` low, and requires
+``axi_phase``, which the top's shift edge sets, to rise exactly once in it;
+then both resets, the registers written again and traffic. Its first form
+left ``rst_n`` high through the round. In sign-off's gate-level run of the
+lane's netlist the shift moved the chains' contents through the lane's
+registers, and the sequencer's assertion ``lane_credits_bounded`` fired
+(``gatesim``, ``final/test=both_resets,capture,shift_round``, every seed), so
+the run now holds ``rst_n`` low from before ``test_mode`` rises, which keeps
+the assertions off, and leaves the AXI reset released, since both resets
+together hold ``axi_phase`` low. In the top's gate-level run (T18, first
+form) the shift moved the chains' contents through the AXI registers too, and
+the bench's check that the ``s_axi_`` outputs change only at ``axi_clk``
+edges, the one output check that did not follow the bench's rule of judging
+nothing in test mode until both resets have acted after it, failed at cycle
+1743. That check now follows the rule. ``make
+eco2-bench`` now also applies that mutant to a copy of the patched RTL
+(``tests/cases/eco2_phase_gate_inverted.patch``) and requires
+``shift_round`` to fail there, which it does: ``CHECK FAIL shift round
+(cycle 262): axi_phase changed 0 times in a round of four scan_clk edges and
+ended 0``. On the patched RTL it passes, alone and behind ``both_resets``
+and ``capture``. Sign-off's mutants check on the new bench list (``--only
+mutants``, working build folder) caught 30 of 30 at the top and 20 of 20
+control mutants, and noted no survivor.
 
 The lane bench's held-conflict case sent W1's writeback of a group one cycle
 after W0's and expected ``sts_error``. Under the repaired rule that is the
@@ -179,10 +209,68 @@ in capture at SS. The lanes' mean clock arrival rose by 10.4 ps at SS (504.6
 to 515.0 ps, top final stage's balance report), L10's own tree being 6.5 ps
 longer than L9's (225.4 against 218.9 ps), and the top's trunk was routed
 again. Release 1.1 kept T13's trunk routing for this reason (record
-``release-1.1``), which a run on new RTL cannot do. This is a first attempt
-at this target for release 1.3, and it stands in ``signoff/pending``.
+``release-1.1``), which a run on new RTL cannot do.
 
-The layout picture of T17 is ``doc/images/top_routed_1_3.png`` (``make
+T18: the trunk drawn wide
+-------------------------
+
+A flat timing session run by hand on T17 and on ECO 1 (the flat-timing
+script's setup, capture mode at SS alone) gave the clock path of every lane.
+T17's latest clock pin was a flop behind a clock gate in lane 2, 218 ps after
+the lane's pin, and lane 2's pin came 15 ps after those of lanes 6 and 7.
+The trunk nets of T17 and ECO 1 have the same lengths on each layer to 1 um
+(their final DEFs), but T17's carry more capacitance (18.4 against 14.9 fF
+on the half-0 repeater's net in the final SPEFs, from more neighbours), and
+the stages from the centre to pair 1 came 4 to 5 ps slower each. The trunk's rule asks for twice the default width on
+M6 and M7, 0.064 um. That width is not in those layers' width tables
+(0.032, 0.16, 0.288, 0.416 and 0.544 um), and the router draws every M6 and
+M7 segment of the trunk at the default width, written with TAPER, which
+records since T13 noted without the cause. ``TOP_TRUNK_WIDTH`` now sets a
+width of the table for the rule, spaced 0.08 um from its neighbours, and
+release 1.3 takes 0.16 um (``ECO2_TRUNK_WIDTH`` in ``flow/eco2.mk``);
+releases 1.1 and 1.2 keep the old rule. In T18's DEF the trunk's M6 and M7
+segments carry no TAPER, so they are drawn at 0.16 um.
+
+T18 is T17's placement (stages 1 to 6 unchanged) with the wide trunk. In
+the same session by hand, the clock at the lane pins came 15 ps earlier on
+lane 2 and 7 ps earlier on lanes 6 and 7. The tree stage's estimate, however, read the wide trunk
+faster than the routed wires do, and the global-route stage, which repairs
+hold before the repair stage balances the top, saw the lanes further behind
+the top than T17 had: it put 854 hold buffers on lane inputs where T17's put
+22. Once the repair stage had added its four buffers in front of the top's
+feed, one writeback input into lane 7 that carries three of them was left at
+-0.1 ps of setup at SS. The repair stage now gives each buffer between a
+port and a lane input with under 5 ps of setup at SS the SLVT cell of its
+size, nearest the pin first, while the pin keeps 2 ps of hold at FF without
+the margin in hand. Two buffers changed on three pins, and the worst of them
+keeps 12.6 ps. On T16's routed database the stage finds no such pin, and
+T16's repair and final stages run again with it gave the same final DEF
+(f4cbba6e). ``make eco2`` made T18 from the committed scripts with the same
+final DEF (md5 1b309b13) as the trial run.
+
+========================  ==============  ==============  =========================
+Figure                    T17             T18             Source
+========================  ==============  ==============  =========================
+Lanes' mean clock, SS     515.0 ps        503.9 ps        repair stage, balance
+Top setup, SS, func       +28.5 ps        +13.5 ps        top final stage
+Top setup, SS, capture    +25.5 ps        +10.6 ps        top final stage
+Top setup, SS, shift      +160.9 ps       +91.9 ps        top final stage
+Top hold, FF              +6.8 ps         +10.8 ps        top final stage
+Flat insertion, SS,       607.7 ps        592.2 ps        ``make eco2-flat-timing``
+capture
+Flat insertion, SS, func  577.9 ps        562.2 ps        ``make eco2-flat-timing``
+Flat skew, worst          79.8 ps         71.9 ps         ``make eco2-flat-timing``
+Flat setup, SS, capture   +26.5 ps        +25.5 ps        ``make eco2-flat-timing``
+Flat hold, FF             +6.8 ps         +7.6 ps         ``make eco2-flat-timing``
+Top cells                 35,401          33,444          top final stage
+========================  ==============  ==============  =========================
+
+T18 meets the 595 ps insertion limit with 2.8 ps to spare, and T18 is
+release 1.3's top. The top's own setup fell by 15 ps, from the hold buffers
+of the global-route stage; the estimate of the wide trunk in the tree stage
+was not corrected, which would be the next step for that margin.
+
+The layout picture of T18 is ``doc/images/top_routed_1_3.png`` (``make
 eco2-picture``).
 
 Sign-off
@@ -216,9 +304,21 @@ whole run had failed only on its record, which ``--record`` then wrote.
 
 The mutants check passed at the top with one surviving mutant noted:
 ``phase_count != 2'd0`` inverted in the top's phase clock gate
-(``vrf_clock_unit.sv:165``). Sign-off's bench list has no capture run that
-starts with a stale latch, since ``capture_cold`` must come first in its
-simulation; it needs a better test.
+(``vrf_clock_unit.sv:165``). The run ``shift_round`` now kills it (Tests,
+above).
+
+T18's whole run in the working build folder (``--record``), on the first
+form of ``shift_round``, ended in SIGNOFF FAIL, 28 checks passed, with
+placement open on its 'tool:' row and gatesim failed on
+``final/test=both_resets,capture,shift_round`` (the AXI output check at cycle
+1743, Tests above). Its figures: setup +9.4 ps in capture and +12.2 ps in
+func at SS, hold +10.8 ps at FF, power 348.32 mW, IR drop 1.731%, 33,444
+placed cells. Its drc check passed, 3 of 3 items, with the trunk's 0.16 um
+wires. With the bench as it stands, ``signoff run --only gatesim`` passed 24
+of 24 items on T18 and on L10 (the lane's on the rst_n form, before the AXI
+check's change). Sign-off's placement check stopped on T17 (``--only
+placement``, again on 2026-12-23) and on T18 with the same vector range
+error as on every top.
 
 What was not done
 -----------------

@@ -40,19 +40,19 @@ vrf_eco2,bench_pair_cycles,16
 vrf_eco2,bench_power_from_ns,403.368
 vrf_eco2,bench_power_to_ns,1007.83
 vrf_eco2,bench_realloc_cycles,4
-vrf_eco2,cell_area_um2,4567.24
+vrf_eco2,cell_area_um2,4402.46
 vrf_eco2,core_area_um2,163604
 vrf_eco2,die_area_um2,164434
 vrf_eco2,excepted_endpoints,31064
 vrf_eco2,exceptions,15
-vrf_eco2,hold_slack_ns,0.006774
+vrf_eco2,hold_slack_ns,0.010774
 vrf_eco2,max_delays_ns,3.528
 vrf_eco2,period_ns,1.176
-vrf_eco2,power_mw,11.3737
-vrf_eco2,setup_slack_ns,0.024307
+vrf_eco2,power_mw,348.317
+vrf_eco2,setup_slack_ns,0.009401
 vrf_eco2,synth_cells,20380
 vrf_eco2,timed_endpoints,44987
-vrf_eco2,wire_length_um,390008
+vrf_eco2,wire_length_um,391839
 vrf_lane,bench_miss_pipe_gap,300
 vrf_lane,bench_pair_cycles,16
 vrf_lane,bench_power_from_ns,403.368
