@@ -320,15 +320,60 @@ check's change). Sign-off's placement check stopped on T17 (``--only
 placement``, again on 2026-12-23) and on T18 with the same vector range
 error as on every top.
 
+Release run
+-----------
+
+``make signoff THREADS=12`` ran on a clean clone of 163b949 with an empty
+build folder, from 06:25 UTC on 2026-12-23. Two earlier starts, on 8b5aa74
+and 1f9d72a, were stopped in their build step when sign-off's gate-level
+runs in the working folder showed the two faults of ``shift_round`` above.
+
+The build step (4,342 s) rebuilt L9, T16, ECO 1, L10 and T18 with the final
+DEFs of the working folder: T16 f4cbba6e, ECO 1 7b9f9333, L10 bf6d3a76, T18
+1b309b13.
+
+===========================  ==============================================
+Step                         Result
+===========================  ==============================================
+build                        pass, 4,342 s
+signoff-vrf_lane_eco2        SIGNOFF PASS, 30 checks, 2,055 s
+release-vrf_lane_eco2        SIGNOFF PASS, 4,134 s
+eco2-x-check, vt-check,      pass
+scan-map, floorplan-check,
+placement-check,
+lane-ir-estimate
+eco2-flat-timing             pass: insertion 592.2 ps in capture at SS
+eco2-bench                   pass: refusals of release 1.2 and of the phase
+                             gate mutant, then 18 runs and the lane bench
+eco2-scan-sim-lane,          pass
+scan-sim-top, shift-ir
+signoff-vrf_eco2             FAIL: stopped for want of memory after its
+                             frozen check (the kernel stopped the sign-off
+                             process at 08:29 with 45 GB in use); every
+                             check that had finished passed
+eco2-handoff-ir              FAIL: no report of the top's whole run to read
+release-vrf_eco2             still running when this record was written
+                             (its drc check); no verdict
+===========================  ==============================================
+
+The top's whole run had been started beside the top's release run, the
+lane's release run and both scan simulations, one run of a top more than
+release 1.2's script ran at once. ``scripts/signoff.sh`` now starts the top's
+release run only after its whole run; that order has not been run yet. For
+T18's figures in sign-off, the whole run of the working folder stands
+(setup +9.4 ps, hold +10.8 ps, drc passed, SIGNOFF FAIL on the first form of
+``shift_round`` in gatesim and open on the placement 'tool:' row), with
+``--only gatesim`` passing 24 of 24 items on the bench as it stands.
+
 What was not done
 -----------------
 
-Release 1.3 is not signed off and not released. Its block misses the
-insertion limit, and none of the following has run for it yet: ``make
-signoff`` on a clean checkout, ``signoff run --release`` on either level,
-the hand-off views, and the project's own checks other than the bench
-(``make eco2-bench``) and flat timing (``make flat-timing`` in the tree).
-``scripts/signoff.sh`` still judges release 1.2. The top's patch attempts and
-L10 and T17 ran in one working build folder, not from a clean checkout, and
-the ECO scripts' options were checked on release 1.2 only by building ECO 1
-again with them (equal final DEF).
+Release 1.3 is not signed off and not released. Its top has no whole or
+``--release`` sign-off run on the bench as it stands: the release run's
+whole run was stopped for want of memory, and its release run had no
+verdict at the time of writing. The hand-off IR reports of release 1.3 were
+not made. ECO 1's own checks of the clock unit and the capture path
+(``eco-clock-eq``, ``eco-capture-sim``) were not run on release 1.3. The
+tree stage's estimate of the wide trunk was not corrected, so T18's top has
+15 ps less setup than T17's and 2.8 ps of insertion to spare.
+

@@ -184,13 +184,16 @@ finish_steps signoff-vrf_lane_eco2
 
 # At most two runs of a top go at once: with three, and the simulations, a
 # run was stopped for want of memory (48 GB).
+# In the first release run of 1.3 the top's whole run, started beside its
+# release run, the lane's release run and the simulations, was stopped for
+# want of memory (45 GB in use), so the top's release run now follows it.
 start_step signoff-vrf_eco2 signoff_step vrf_eco2 whole
-start_step release-vrf_eco2 signoff_step vrf_eco2 release
 start_step release-vrf_lane_eco2 signoff_step vrf_lane_eco2 release
 for target in eco2-scan-sim-lane eco2-scan-sim-top eco2-shift-ir; do
   start_step "$target" check_step "$target"
 done
 finish_steps eco2-scan-sim-lane eco2-scan-sim-top eco2-shift-ir signoff-vrf_eco2
+start_step release-vrf_eco2 signoff_step vrf_eco2 release
 step eco2-handoff-ir check_step eco2-handoff-ir
 finish_steps $release_steps
 
