@@ -75,3 +75,41 @@ eco-x-check: eco-src
 	if [ $$status -ne 0 ] || ! grep -q '^X-CHECK PASS$$' $(ECO_X_CHECK)/design/run.log; then \
 	  $(call sim_errors,$(ECO_X_CHECK)/design/run.log); echo "eco-x-check FAIL: exit status $$status ($(ECO_X_CHECK)/design/run.log)"; exit 1; \
 	fi
+
+# Release 1.3's clock unit, cut from its routed top (build/eco2/vrf) and proved against release 1.3's patched
+# vrf_clock_unit with the test inputs free. Release 1.3 ANDs the AXI reset synchronizer's output into
+# axi_reset_n outside test mode, so the cut takes that register as a term of the select. Two refusals come
+# first: ECO 1's routed top must differ on axi_reset_n, and release 1.3's top must differ from the unit with
+# its phase gate's enable inverted (tests/cases/eco2_phase_gate_inverted.patch) on a clock.
+#
+# The proof lets the reference power up in whatever state serves, so it cannot tell a gate whose latch
+# keeps its power-up value from one that clears it: the bench's capture_cold run, not this proof, shows that
+# repair.
+ECO2_EQ = $(BUILD)/eco2/eq_clock
+ECO2_EQ_TERM = u_clock_unit.u_axi_reset_sync.rst_sync_n
+ECO2_EQ_TOP = $(BUILD)/eco2/vrf/final.v
+ECO2_EQ_FILES = $(BUILD)/eco2/synth_vrf/synth.files
+eco2_clock_eq = tools/eq/clock_unit.sh $(1) $(2) $(3) $(ECO2_EQ)/$(4) $(5) > $(ECO2_EQ)/$(4).log 2>&1
+
+.PHONY: eco2-clock-eq
+eco2-clock-eq: eco2-src
+	@test -f $(ECO2_EQ_TOP) || { echo "eco2-clock-eq: no $(ECO2_EQ_TOP); run make eco2"; exit 1; }
+	@test -f $(ECO_EQ_NETLIST) || { echo "eco2-clock-eq: no $(ECO_EQ_NETLIST); run make eco"; exit 1; }
+	@rm -rf $(ECO2_EQ) && mkdir -p $(ECO2_EQ)/mutant
+	@status=0; $(call eco2_clock_eq,$(ECO_EQ_NETLIST),$(BUILD)/eco2/src/rtl,$(ECO_EQ_SYNTH_FILES),eco1_top) || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -qE '^differing outputs .*axi_reset_n' $(ECO2_EQ)/eco1_top.log; then \
+	  tail -8 $(ECO2_EQ)/eco1_top.log; \
+	  echo "eco2-clock-eq did not refuse ECO 1's top on axi_reset_n (exit $$status)"; exit 1; \
+	fi
+	@echo "eco2-clock-eq refuses ECO 1's top against release 1.3's clock unit: $$(grep '^differing' $(ECO2_EQ)/eco1_top.log)"
+	@cp -r $(BUILD)/eco2/src/rtl $(ECO2_EQ)/mutant/rtl
+	@patch -s -p1 -d $(ECO2_EQ)/mutant < tests/cases/eco2_phase_gate_inverted.patch
+	@status=0; $(call eco2_clock_eq,$(ECO2_EQ_TOP),$(ECO2_EQ)/mutant/rtl,$(ECO2_EQ_FILES),inverted_gate,$(ECO2_EQ_TERM)) || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -qE '^differing outputs .*(axi_clk|top_clk|pair_clk)' $(ECO2_EQ)/inverted_gate.log; then \
+	  tail -8 $(ECO2_EQ)/inverted_gate.log; \
+	  echo "eco2-clock-eq did not refuse the unit with the phase gate inverted on a clock (exit $$status)"; exit 1; \
+	fi
+	@echo "eco2-clock-eq refuses the unit with the phase gate inverted: $$(grep '^differing' $(ECO2_EQ)/inverted_gate.log)"
+	@status=0; $(call eco2_clock_eq,$(ECO2_EQ_TOP),$(BUILD)/eco2/src/rtl,$(ECO2_EQ_FILES),release_top,$(ECO2_EQ_TERM)) || status=$$?; \
+	grep -v '^vrf_clock_unit$$' $(ECO2_EQ)/release_top.log; \
+	if [ $$status -ne 0 ]; then echo "eco2-clock-eq FAIL: exit $$status ($(ECO2_EQ)/release_top.log)"; exit 1; fi

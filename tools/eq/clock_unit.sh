@@ -1,11 +1,14 @@
 #!/usr/bin/env bash
-# tools/eq/clock_unit.sh NETLIST RTL_DIR SYNTH_FILES RUN_DIR   (NETLIST: the flat top, Verilog)
+# tools/eq/clock_unit.sh NETLIST RTL_DIR SYNTH_FILES RUN_DIR [AXI_RESET_TERM]   (NETLIST: the flat top, Verilog)
+# AXI_RESET_TERM: the register that release 1.3 ANDs into axi_reset_n outside test mode (clock_unit_cut.py)
 set -euo pipefail
 
 netlist=$1
 rtl=$2
 synth_files=$3
 run=$4
+cut_options=()
+[ $# -lt 5 ] || cut_options=(--axi-reset-term "$5")
 tools=$(cd "$(dirname "$0")" && pwd)
 
 [ -f "$netlist" ] || { echo "eq: no netlist $netlist" >&2; exit 1; }
@@ -25,7 +28,7 @@ rm -rf "$run/in" "$run"/*.log "$run/eq.out" "$run/report.json" "$run/result.txt"
 mkdir -p "$run/in"
 
 # Netlist side: the unit's cones, cut from the top
-python3 "$tools/clock_unit_cut.py" "$netlist" "$run/in/net.v" "${libs[@]}" > "$run/cut.txt" 2>&1 \
+python3 "$tools/clock_unit_cut.py" "$netlist" "$run/in/net.v" "${libs[@]}" "${cut_options[@]}" > "$run/cut.txt" 2>&1 \
     || { cat "$run/cut.txt"; exit 1; }
 cat "$run/cut.txt"
 

@@ -328,10 +328,14 @@ def pin_net(design, base, pin, register=False):
 
 
 def select_net(design, base, ports):
-    """The net beside a register that computes ports[0] ? ports[1] : register, in either polarity."""
+    """The net beside a register that computes ports[0] ? ports[1] : register, in either polarity. With a third
+    entry, a register's name, the else branch is register & that register's output (release 1.3's AXI reset)."""
     register, start, inverted = register_output(design, base)
-    select, data = ports
-    allowed = {select, data, start}
+    select, data = ports[:2]
+    term = None
+    if len(ports) > 2:
+        _, term, term_inverted = register_output(design, ports[2])
+    allowed = {select, data, start} | ({term} if term else set())
     # Buffers, hold buffers among them, do not count as gates.
     candidates, queue, visited = [], [(start, 0)], {start}
     while queue:
@@ -351,22 +355,27 @@ def select_net(design, base, ports):
                     queue.append((out, further))
                     candidates.append(out)
 
-    # All eight rows at once: bit r of each vector is the value in row r.
-    rows = {select: 0b11110000, data: 0b11001100, start: 0b10101010}
+    # All sixteen rows at once: bit r of each vector is the value in row r.
+    rows = {select: 0xFF00, data: 0xF0F0, start: 0xCCCC}
+    mask = 0xFFFF
     stored = ~rows[start] if inverted else rows[start]
-    wanted = ((rows[select] & rows[data]) | (~rows[select] & stored)) & 0xFF
+    if term:
+        rows[term] = 0xAAAA
+        stored &= ~rows[term] if term_inverted else rows[term]
+    wanted = ((rows[select] & rows[data]) | (~rows[select] & stored)) & mask
     found = []
     for net in candidates:
         support = design.combinational_support(net)
-        if support is None or not support <= allowed or start not in support:
+        if support is None or not support <= allowed or start not in support or (term and term not in support):
             continue
-        got = design.value(net, dict(rows), {}) & 0xFF
+        got = design.value(net, dict(rows), {}) & mask
         if got == wanted:
             found.append((net, False))
-        elif got == (~wanted & 0xFF):
+        elif got == (~wanted & mask):
             found.append((net, True))
     if not found:
-        fail(f"no net within {SEARCH_DEPTH} gates of {register} computes {select} ? {data} : {base}")
+        branch = f"({base} & {ports[2]})" if term else base
+        fail(f"no net within {SEARCH_DEPTH} gates of {register} computes {select} ? {data} : {branch}")
     found.sort(key=lambda item: item[1])
     return register, found[0][0], found[0][1]
 
@@ -384,7 +393,8 @@ def anchor_net(design, kind, where, detail):
         return f"{name} output", net, inverted
     if kind == "select":
         name, net, inverted = select_net(design, where, detail)
-        return f"{detail[0]} ? {detail[1]} : {name}", net, inverted
+        branch = f"({name} & {detail[2]})" if len(detail) > 2 else name
+        return f"{detail[0]} ? {detail[1]} : {branch}", net, inverted
     fail(f"unknown anchor kind {kind}")
 
 
@@ -469,7 +479,13 @@ def main():
     parser.add_argument("out")
     parser.add_argument("liberty", nargs="+")
     parser.add_argument("--top", default="vrf")
+    parser.add_argument("--axi-reset-term", metavar="REGISTER",
+                        help="a register whose output is ANDed into axi_reset_n outside test mode (release 1.3)")
     arguments = parser.parse_args()
+    if arguments.axi_reset_term:
+        for index, anchor in enumerate(ANCHORS):
+            if anchor[0] == "axi_reset_n":
+                ANCHORS[index] = anchor[:3] + (anchor[3] + (arguments.axi_reset_term,),)
 
     cells = read_liberty(arguments.liberty)
     design = Design(Netlist(arguments.netlist, arguments.top), cells)
