@@ -20,7 +20,7 @@ threads="${THREADS:-8}"
 only="${STEPS:-}"
 logs="$build/signoff/logs"
 
-checks="eco2-x-check eco2-vt-check eco2-scan-map eco2-scan-sim-lane eco2-scan-sim-top eco2-floorplan-check \
+checks="eco2-x-check eco2-vt-check eco2-clock-eq eco2-scan-map eco2-scan-sim-lane eco2-scan-sim-top eco2-floorplan-check \
 eco2-placement-check eco2-shift-ir eco2-lane-ir-estimate eco2-flat-timing eco2-bench eco2-handoff-ir"
 signoff_steps="signoff-vrf_lane_eco2 signoff-vrf_eco2"
 release_steps="release-vrf_lane_eco2 release-vrf_eco2"
@@ -176,7 +176,7 @@ run_threads=$(( threads / 2 > 1 ? threads / 2 : 1 ))
 start_step signoff-vrf_lane_eco2 signoff_step vrf_lane_eco2 whole
 
 run_threads=$(( threads / 4 > 1 ? threads / 4 : 1 ))
-for target in eco2-x-check eco2-vt-check eco2-scan-map eco2-floorplan-check eco2-placement-check \
+for target in eco2-x-check eco2-vt-check eco2-clock-eq eco2-scan-map eco2-floorplan-check eco2-placement-check \
     eco2-lane-ir-estimate eco2-flat-timing eco2-bench; do
   step "$target" check_step "$target"
 done
