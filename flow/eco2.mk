@@ -188,8 +188,9 @@ $(addprefix eco2-,$(ECO2_CHECKS)): eco2-%: $(ECO2_TREE)/links.done
 # As for release 1.2 (eco-handoff-ir above): flow/handoff/ir.tcl wants a run
 # named after the level and reads each build/ file that the run lists under
 # the folder that it is given. Release 1.3's runs are named vrf_lane_eco2 and
-# vrf_eco2, and list files of build/eco2, ECO 1's top DEF and the release
-# lane's DEF (their [frozen] starts), so the func reports are made over a view
+# vrf_eco2, and list files of build/eco2, ECO 1's top DEF, the release
+# lane's DEF (their [frozen] starts) and, for the top, the lane's sign-off
+# report that its [[macro]] names, so the func reports are made over a view
 # folder, build/eco2/irview, whose links name every such file as the runs do.
 # The top's report is titled vrf_eco2 and has no "lane run" lines; the lane's
 # own func report gives them. The shift reports are made on build/eco2, from
@@ -208,6 +209,7 @@ eco2-handoff-ir:
 	@ln -s $(realpath $(LANE)) $(ECO2_IR_VIEW)/vrf_lane
 	@ln -s $(realpath $(ECO2_TOP)) $(ECO2_IR_VIEW)/vrf_eco2
 	@ln -s $(realpath $(ECO2_LANE)) $(ECO2_IR_VIEW)/vrf_lane_eco2
+	@ln -s $(realpath $(BUILD)/signoff) $(ECO2_IR_VIEW)/signoff
 	@bash tests/cases/eco_ir_other_level.sh $(ECO2_IR_VIEW) $(BUILD)/signoff/vrf_eco2 $(ECO2_IR_CASES)/eco_ir_other_level \
 	  "$(TIMER)" vrf_eco2
 	@status=0; for job in vrf_lane_eco2:func:$(ECO2_IR_VIEW):vrf_lane_eco2:vrf_lane \

@@ -126,6 +126,18 @@ unit, which sign-off refused (``bench/inside``) and whose name for the latch
 its own cell models do not have. ``capture_cold`` is not in sign-off's list,
 because it must come first in its simulation.
 
+``make eco2-clock-eq`` (2026-12-23, working build folder, 38 s) cuts the
+clock unit out of T18's netlist and proves it against release 1.3's patched
+``vrf_clock_unit`` with ``test_mode`` and ``scan_en`` free, as ``make
+eco-clock-eq`` does for ECO 1. It refused ECO 1's top first (``differing
+outputs axi_reset_n``, the AXI reset that release 1.3 takes from the fall of
+the pin) and T18 against the unit with the phase gate's enable inverted
+(``differing outputs axi_clk``), then proved T18 equal (``EQUIVALENT``).
+ECO 1's top differs from the new unit on ``axi_reset_n`` alone, not on
+``top_clk``: the proof lets the reference power up in whatever state serves,
+so it cannot see fault 3, a latch that keeps its power-up value. That repair
+rests on ``capture_cold`` in the bench.
+
 Why both levels were laid out again
 -----------------------------------
 

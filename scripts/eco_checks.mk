@@ -63,3 +63,26 @@ eco-capture-sim: eco-capture-sim-refusal
 	  grep -e '^SCAN' -e '^SHIFT' -e '^CAPTURE' -e '%Error' -e '%Fatal' $(ECO_SCAN_SIM)/vrf_capture/run.log | head -40; \
 	  echo "eco-capture-sim FAIL ($(ECO_SCAN_SIM)/vrf_capture/run.log)"; exit 1; \
 	fi
+
+# make eco2-capture-sim  the same capture test on release 1.3's routed block (T18 with the L10 lanes), after
+#                        its refusal of T16
+#
+# Release 1.3 leaves the capture test and its domain script as ECO 1 wrote them, so the test runs from ECO 1's
+# copies; the target fails if release 1.3's copies differ from them.
+ECO2_CAPTURE_SIM = $(BUILD)/eco2/scan_sim_capture
+eco2_capture_make = $(call eco_scan_make,$(ECO2_CAPTURE_SIM),$(BUILD)/eco2/vrf/final.v) \
+  SCAN_LANE_NETLIST=$(BUILD)/eco2/vrf_lane/final.v SCAN_LANE_LEF=$(BUILD)/eco2/vrf_lane/vrf_lane.lef
+
+.PHONY: eco2-capture-sim
+eco2-capture-sim: eco-capture-sim-refusal eco2-src
+	@for file in vrf_capture_tb.sv vrf_capture_domains.py; do \
+	  cmp -s $(ECO_SCAN_TB)/$$file $(BUILD)/eco2/src/tb/scan/$$file || \
+	    { echo "eco2-capture-sim: release 1.3's tb/scan/$$file differs from ECO 1's"; exit 1; }; \
+	done
+	@$(eco2_capture_make) $(ECO2_CAPTURE_SIM)/vrf_capture/obj/Vvrf_capture_tb
+	@if $(call scan_run,$(ECO2_CAPTURE_SIM)/vrf_capture,$(ECO_CAPTURE_TB)); then \
+	  grep -e '^SCAN' -e '^SHIFT' -e '^CAPTURE' $(ECO2_CAPTURE_SIM)/vrf_capture/run.log; \
+	else \
+	  grep -e '^SCAN' -e '^SHIFT' -e '^CAPTURE' -e '%Error' -e '%Fatal' $(ECO2_CAPTURE_SIM)/vrf_capture/run.log | head -40; \
+	  echo "eco2-capture-sim FAIL ($(ECO2_CAPTURE_SIM)/vrf_capture/run.log)"; exit 1; \
+	fi

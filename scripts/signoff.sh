@@ -21,7 +21,7 @@ only="${STEPS:-}"
 logs="$build/signoff/logs"
 
 checks="eco2-x-check eco2-vt-check eco2-clock-eq eco2-scan-map eco2-scan-sim-lane eco2-scan-sim-top eco2-floorplan-check \
-eco2-placement-check eco2-shift-ir eco2-lane-ir-estimate eco2-flat-timing eco2-bench eco2-handoff-ir"
+eco2-placement-check eco2-shift-ir eco2-lane-ir-estimate eco2-flat-timing eco2-bench eco2-capture-sim eco2-handoff-ir"
 signoff_steps="signoff-vrf_lane_eco2 signoff-vrf_eco2"
 release_steps="release-vrf_lane_eco2 release-vrf_eco2"
 all_steps="build $signoff_steps $release_steps $checks"
@@ -169,9 +169,10 @@ step build make eco eco2-views BUILD="$build" THREADS="$threads"
 
 # The top's sign-off runs read the lane's own run (its power and its level
 # check), so the lane's whole run goes first, beside the short checks and the
-# bench. Then the top's whole run and both release runs go side by side with
-# the two scan simulations and the shift IR check, and the hand-off IR
-# reports, which read the sign-off runs and the shift IR check, come last.
+# bench. Then the top's whole run and the lane's release run go side by side
+# with the two scan simulations and the shift IR check. Last come the top's
+# release run, and beside it the hand-off IR reports, which read the sign-off
+# runs and the shift IR check, and the capture simulation.
 run_threads=$(( threads / 2 > 1 ? threads / 2 : 1 ))
 start_step signoff-vrf_lane_eco2 signoff_step vrf_lane_eco2 whole
 
@@ -195,6 +196,9 @@ done
 finish_steps eco2-scan-sim-lane eco2-scan-sim-top eco2-shift-ir signoff-vrf_eco2
 start_step release-vrf_eco2 signoff_step vrf_eco2 release
 step eco2-handoff-ir check_step eco2-handoff-ir
+# The capture simulation builds two blocks in turn (about 15 GB each), beside
+# the top's release run alone.
+step eco2-capture-sim check_step eco2-capture-sim
 finish_steps $release_steps
 
 echo
