@@ -58,7 +58,8 @@ proc class_of {name master_name type} {
   if {[regexp {^hold[0-9]+$} $name]} {
     return [expr {$buffer ? "hold" : ""}]
   }
-  if {[regexp {^(rebuffer|load_slew)[0-9]+$} $name]} {
+  # wire and max_length: buffers that repair_design puts on long wires
+  if {[regexp {^(rebuffer|load_slew|wire|max_length)[0-9]+$} $name]} {
     return [expr {$buffer_or_inverter ? "repair" : ""}]
   }
   if {[regexp {^remap[0-9]+$} $name]} {
