@@ -88,7 +88,7 @@ eco-x-check: eco-src
 ECO2_EQ = $(BUILD)/eco2/eq_clock
 ECO2_EQ_TERM = u_clock_unit.u_axi_reset_sync.rst_sync_n
 ECO2_EQ_TOP = $(BUILD)/eco2/vrf/final.v
-ECO2_EQ_FILES = $(BUILD)/eco2/synth_vrf/synth.files
+ECO2_EQ_FILES = $(BUILD)/eco2/vrf/synth.files
 eco2_clock_eq = tools/eq/clock_unit.sh $(1) $(2) $(3) $(ECO2_EQ)/$(4) $(5) > $(ECO2_EQ)/$(4).log 2>&1
 
 .PHONY: eco2-clock-eq
