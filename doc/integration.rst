@@ -350,31 +350,31 @@ the writeback inputs read +17.4 ps in ``vrf_func_hold_FF.rpt`` against
 Not yet signed off
 ------------------
 
-The block is not signed off. Both levels are routed. The lane is signed
-off: its whole sign-off run on the L7 layout, with power over the workload's
-steady window, ended in SIGNOFF PASS on 29 checks. The top is open on one
-row alone, the 'tool:' row of sign-off's placement check in the pending
-list. Its placement-legality item stops inside the sign-off command on the
-top's rows and gives no verdict (T7 in both clean-checkout runs, and T13).
-Sign-off's other placement items, placed, inside and taps, judge the top and
-pass. The router's own placement check (``make placement-check``) stands in
-for the legality item. It is clean on both final DEFs, 214,338 cells of the
-lane (L7) and 1,021,684 of the top with fill (T13), and refuses a top with
-one cell half a site off. The release run of 1.1, ``make signoff`` on a
-clean checkout of 9947c95, builds L9 and T16, and its verdicts are given in
-the run record ``release-1.1``. Release 1.2 (ECO 1 on T16) has a sign-off
-run of its own, with the same pending row for placement legality, and its
-verdicts are given in the run record ``eco1``. The open items and weak
+The block is not signed off. Both levels of release 1.3 are routed. The
+lane (L10) is signed off: its whole sign-off run and its release run ended
+in SIGNOFF PASS on 30 checks. The top (T18) is open on one row alone, the
+'tool:' row of sign-off's placement check in the pending list: its whole
+run ended in SIGNOFF OPEN with 30 checks passed, and its release run in
+SIGNOFF FAIL on that item alone. Its placement-legality item stops inside
+the sign-off command on the top's rows and gives no verdict, as on every
+top since T7. Sign-off's other placement items, placed, inside and taps,
+judge the top and pass. The router's own placement check (``make
+placement-check``, ``make eco2-placement-check`` for release 1.3) stands in
+for the legality item. It is clean on both final DEFs and refuses a top with
+one cell half a site off. The verdicts of release 1.3 are given in the run
+record ``eco2``, those of release 1.2 (ECO 1 on T16) in the record ``eco1``
+and those of release 1.1 in ``release-1.1``. The open items and weak
 points, each with its figure:
 
 * Placement legality of the top has no verdict from sign-off, as above.
 * Every figure that rests on the ``fakeram7_128x64`` macro, whose timing view
   is typical only, is an estimate, and so is its 1.5 mW for IR analysis.
-* The equivalence proof of ECO 1 covers the clock unit with ``test_mode``
-  and ``scan_en`` free, and ends at its outputs. Beyond them, the clock trees
+* The equivalence proofs of the clock unit (``make eco-clock-eq`` for
+  release 1.2, ``make eco2-clock-eq`` for release 1.3) hold ``test_mode``
+  and ``scan_en`` free, and end at the unit's outputs. Beyond them, the clock trees
   after the mode muxes, the scan-enable tree, the chains and the ``scan_out``
   mux are checked by the capture simulation alone (``make
-  eco-capture-sim``).
+  eco-capture-sim``, ``make eco2-capture-sim``).
 * The budgets of ``fu_credit`` and ``axi_phase`` (590 ps each, the dispatch
   budget) are in the block's constraints but not among its locked targets.
 * The clock has little room left. Flat insertion is 587.4 ps in capture at
@@ -385,7 +385,10 @@ points, each with its figure:
   width, and every rebuild of the top since T13 routed it 6 to 14 ps slower,
   over the limit. Release 1.3 draws it at 0.16 um and has 592.2 ps (T18). At FF the lanes' registers sit 22.2 ps after the top's
   (T16 final stage), 2.2 ps over the 20 ps that the lanes' port budgets
-  allow. The writeback hold and flat setup are no longer thin. Since the
+  allow; in release 1.3 they sit 14.4 ps after the top's at FF and 0.2 ps
+  before them at SS (T18 final stage), under the 15 ps that the budgets
+  assume, with hold at FF on the writeback inputs +29.2 ps in func and
+  +26.6 ps in capture (T18 hand-off hold reports). The writeback hold and flat setup are no longer thin. Since the
   repair stage balances the top's registers on the routed top, hold at FF on
   the writeback inputs into the lanes is +23.4 ps in func and +20.9 ps in
   capture (T16 hand-off hold reports, where T13 had +8.9 ps and +6.4 ps in sign-off),

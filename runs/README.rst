@@ -332,6 +332,18 @@ the paths or report lines, the diagnosis and the fix.
      - 0
      - 4,567 um2 (35,401 cells)
      - ``eco2``
+   * - T18
+     - top, release 1.3, as T17 with the clock trunk at 0.16 um and SLVT
+       buffers on lane inputs under 5 ps of setup
+     - routed, repair stage, GDS, whole sign-off: SIGNOFF OPEN (placement);
+       ``--release``: SIGNOFF FAIL (placement)
+     - +9.4 (flat +25.5)
+     - 0
+     - +10.8 (flat +7.6)
+     - 1 track
+     - 0
+     - 4,402 um2 (33,444 cells)
+     - ``eco2``
 
 The figures of L1 to L4 come from the stage reports of ``make lane-place``,
 ``make lane-cts`` and ``make lane-final``, and from the sign-off runs that
@@ -357,5 +369,7 @@ and hold are sign-off's. The ECO2 rows, L10 and T17 come from the stage
 reports of ``make eco2`` and ``make eco2-top-patch`` in one build folder.
 The patches' setup and hold are their final stages', L10's and T17's
 sign-off's, and the flat figures come from ``make flat-timing`` in the tree
-of links.
+of links. T18 comes from ``make signoff`` on a clean clone (record ``eco2``,
+"Release run"), and its setup and hold are sign-off's; its overflow is its
+global route stage's.
 ``signoff.csv`` holds the recorded figures of the sign-off runs.

@@ -336,16 +336,17 @@ Release run
 -----------
 
 ``make signoff THREADS=12`` ran on a clean clone of 163b949 with an empty
-build folder, from 06:25 UTC on 2026-12-23. Two earlier starts, on 8b5aa74
-and 1f9d72a, were stopped in their build step when sign-off's gate-level
-runs in the working folder showed the two faults of ``shift_round`` above.
+build folder (``/var/cache/rel13e``), from 06:25 UTC on 2026-12-23 to 11:02.
+Two earlier starts, on 8b5aa74 and 1f9d72a, were stopped in their build step
+when sign-off's gate-level runs in the working folder showed the two faults
+of ``shift_round`` above.
 
 The build step (4,342 s) rebuilt L9, T16, ECO 1, L10 and T18 with the final
 DEFs of the working folder: T16 f4cbba6e, ECO 1 7b9f9333, L10 bf6d3a76, T18
 1b309b13.
 
 ===========================  ==============================================
-Step                         Result
+Step (163b949)               Result
 ===========================  ==============================================
 build                        pass, 4,342 s
 signoff-vrf_lane_eco2        SIGNOFF PASS, 30 checks, 2,055 s
@@ -364,28 +365,78 @@ signoff-vrf_eco2             FAIL: stopped for want of memory after its
                              process at 08:29 with 45 GB in use); every
                              check that had finished passed
 eco2-handoff-ir              FAIL: no report of the top's whole run to read
-release-vrf_eco2             still running when this record was written
-                             (its drc check); no verdict
+release-vrf_eco2             SIGNOFF FAIL, 29 passed, 10,184 s: placement
+                             (its 'tool:' row) and record, whose figures at
+                             163b949 were still T17's (cell area 4,567.2,
+                             power 11.374 mW)
 ===========================  ==============================================
 
 The top's whole run had been started beside the top's release run, the
-lane's release run and both scan simulations, one run of a top more than
-release 1.2's script ran at once. ``scripts/signoff.sh`` now starts the top's
-release run only after its whole run; that order has not been run yet. For
-T18's figures in sign-off, the whole run of the working folder stands
-(setup +9.4 ps, hold +10.8 ps, drc passed, SIGNOFF FAIL on the first form of
-``shift_round`` in gatesim and open on the placement 'tool:' row), with
-``--only gatesim`` passing 24 of 24 items on the bench as it stands.
+lane's release run and both scan simulations. ``scripts/signoff.sh`` now
+starts the top's release run only after its whole run (5def1f7).
+
+The same folder was then brought forward to the later commits, whose
+changes touch records, documents and the scripts of the checks, not the
+layouts or the sign-off configurations, and the top's steps and the new
+checks were run there with ``STEPS`` on the built layouts (the build step
+was not run again):
+
+===========================  ==============================================
+Step                         Result
+===========================  ==============================================
+release-vrf_eco2 (5def1f7)   SIGNOFF FAIL, 30 passed, on placement alone
+                             (its 'tool:' row), 10,475 s; record 20 of 20;
+                             mutants 30 of 30 and 20 of 20 control
+signoff-vrf_eco2 (5def1f7)   SIGNOFF OPEN, 30 passed, on placement alone
+                             (its 'tool:' row), 10,666 s
+eco2-handoff-ir (5def1f7)    FAIL: the top's run lists the lane's sign-off
+                             report among its inputs, and the view folder
+                             had no link to it, so the check took the run
+                             for one of another layout
+eco2-handoff-ir (f11fa7e)    pass: all four reports written, with the link
+eco2-clock-eq (f11fa7e)      FAIL: no ``build/eco2/synth_vrf/synth.files``,
+                             which only the patch attempt makes
+eco2-clock-eq (189205f)      pass, 64 s, from the top's own synthesis
+eco2-capture-sim (f11fa7e)   pass, 3,131 s: refuses T16 (pulses 1 and 2,
+                             AXI flops 1, no transition), then on T18 every
+                             pair and the top take pulses 1, 2 and 3, the
+                             AXI flops 1 and 3, the AXI transition is seen,
+                             and 59,135 bits unload with none differing
+===========================  ==============================================
+
+The top's two runs went side by side, started 26 minutes apart, with
+nothing else but the first, stopped, start of the capture simulation in the
+working folder; memory in use peaked at 40.9 GB at that start, and stayed
+under 31 GB after it was stopped. The capture simulation then ran again once
+both runs were in their drc check.
+
+T18's figures in sign-off (release run on 5def1f7): setup +12.2 ps (func),
++92.1 ps (shift) and +9.4 ps (capture) at SS; hold +10.8 ps at FF in every
+mode; power 348.3 mW over the workload's steady window, each lane at
+42.18 mW; IR drop 1.731% on VDD and 1.710% on VSS; 33,444 placed cells,
+4,402.5 um2; drc 3 of 3 on 339 of the 1,694 windows. Its frozen check held
+ports, pins, pin order and outline to ECO 1's top with 0 changes, beside
+4,741 cells added, 4,889 removed and 43,009 nets rerouted.
+
+The shift setup of +92.1 ps (release 1.2: +214.9 ps) is a path inside the
+clock unit, from ``pulse_count[0]`` to a test clock controller, not a scan
+path; why it is shorter than release 1.2's was not traced.
+
+``signoff help closing`` was read again after its revision. Its traps on a
+partition's views (one corner a session, and an SDC without
+``set_driving_cell``) were already kept by ``flow/lane/14_abstract_lib.tcl``
+and ``flow/top/12_abstract_lib.tcl``, each made per corner in a run of its
+own. Sign-off's placement check was tried once more on T18 (``--only
+placement``, working folder) and stopped with the same vector range error.
 
 What was not done
 -----------------
 
-Release 1.3 is not signed off and not released. Its top has no whole or
-``--release`` sign-off run on the bench as it stands: the release run's
-whole run was stopped for want of memory, and its release run had no
-verdict at the time of writing. The hand-off IR reports of release 1.3 were
-not made. ECO 1's own checks of the clock unit and the capture path
-(``eco-clock-eq``, ``eco-capture-sim``) were not run on release 1.3. The
-tree stage's estimate of the wide trunk was not corrected, so T18's top has
-15 ps less setup than T17's and 2.8 ps of insertion to spare.
-
+Release 1.3 is not signed off at the top: the top's whole run is open, and
+its release run fails, on the placement 'tool:' row alone, as release 1.2's
+were. The final runs were made in the clean clone brought forward, not in a
+second clean clone of the last commit, and ``make signoff`` as a whole, in
+its current order, has not run from an empty folder. ``make top-eq`` was not
+run on T18, and no further DRC draws were made. The tree stage's estimate of
+the wide trunk was not corrected, so T18's top has 15 ps less setup than
+T17's and 2.8 ps of insertion to spare.
