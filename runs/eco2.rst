@@ -410,6 +410,28 @@ working folder; memory in use peaked at 40.9 GB at that start, and stayed
 under 31 GB after it was stopped. The capture simulation then ran again once
 both runs were in their drc check.
 
+Excerpt of the top's release run on 5def1f7 (``signoff run
+signoff/vrf_eco2.toml --release``), each check's verdict line::
+
+    ERROR placement    3 of 4 items passed, 493 s
+            error legal: check_placement gave no verdict [open: tool: ...]
+    PASS  equiv        6 of 6 items passed, 100 s
+    PASS  frozen       4 of 4 items passed, 294 s
+    PASS  lvs          7 of 7 items passed, 954 s
+    PASS  slack        78 of 78 items passed, 1830 s
+    PASS  ir           2 of 2 items passed, 2352 s
+    PASS  bench        16 of 16 items passed, 2410 s
+    PASS  gatesim      24 of 24 items passed, 3880 s
+    PASS  mutants      2 of 2 items passed, 7773 s
+    PASS  drc          3 of 3 items passed, 10455 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL vrf_eco2 (not signed off): 30 passed; failed: placement;
+      not applicable: antenna, rebuilt, faults
+
+The other 18 checks passed as well (lock, size, structure, design,
+crossings, power, grid, parasitics, electrical, corners, coverage, rtl,
+macros, routing, exceptions, clocks, constrained, sdc, levels and goals).
+
 T18's figures in sign-off (release run on 5def1f7): setup +12.2 ps (func),
 +92.1 ps (shift) and +9.4 ps (capture) at SS; hold +10.8 ps at FF in every
 mode; power 348.3 mW over the workload's steady window, each lane at
