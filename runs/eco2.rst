@@ -428,7 +428,7 @@ signoff/vrf_eco2.toml --release``), each check's verdict line::
     SIGNOFF FAIL vrf_eco2 (not signed off): 30 passed; failed: placement;
       not applicable: antenna, rebuilt, faults
 
-The other 18 checks passed as well (lock, size, structure, design,
+The other 20 checks passed as well (lock, size, structure, design,
 crossings, power, grid, parasitics, electrical, corners, coverage, rtl,
 macros, routing, exceptions, clocks, constrained, sdc, levels and goals).
 
